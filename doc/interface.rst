@@ -183,7 +183,9 @@ re-send, because the lost message may itself have been a re-send request.
 
 Each link has a 2-entry event queue. Events leave in the order posted. Link-up
 is posted only when the queue has room, and the link is not reported up
-(`sts_link_up`) before its up event is queued. A link-down posted to a full
+(`sts_link_up`) before its up event is queued. The re-send request that
+follows a link-up is sent when the up event is queued. A link that goes down
+before its up event was queued posts no down event and counts no change. A link-down posted to a full
 queue replaces the newest entry. A re-send event is not posted while a
 re-send or link-up event of the same link is queued, because either one already
 marks every block.
@@ -192,10 +194,13 @@ marks every block.
 -----------------
 
 Each link holds one broadcast block and one pending re-send request. A pending
-request is sent first. `bc_ready_L` is high while the link's block holder is
-empty and the link is neither in reset nor disabled. It is also high while the
-link is stalled, and blocks taken then are discarded. Once high, `bc_ready_L`
-stays high until a handshake on `bc_valid_L`.
+request is sent first. A re-send request carries block 0 and a zero state
+field. `bc_ready_L` is high while the link's block holder is empty and the core
+is out of reset. It is also high while the link is disabled or stalled, and
+blocks taken then are discarded, so that such a link never holds the broadcast
+back. A block already in the holder when a stall or a disable begins is
+dropped. Once high, `bc_ready_L` stays high until a handshake on
+`bc_valid_L`.
 
 Transmitted messages are spaced by the token interval: the handshake of a
 message on `tx_*` comes at least `cfg_token_interval` cycles after the previous
@@ -490,8 +495,15 @@ Reset               Result
                     signals are low
 ==================  ===========================================================
 
-A transfer in the first cycle after a reset has been released at a port is
-either taken normally or, if the port's ready is still low, held by the sender
-until it is taken. None is lost or duplicated.
+A reset input is released through its synchronizer, so the logic behind a
+port leaves reset on the fourth rising edge of the port's clock after the
+reset input rises. Until then ready outputs are low, `cell_out[319]` is low,
+cells on `cell_in` and lane words are dropped, and nothing is sent. The first
+cell carried after a core reset is the one on `cell_in` at the fifth rising
+edge of `core_clk` after `core_rst_n` rises. A lane needs up to 8 lane cycles
+after the later of its lane reset and the core reset, because each side of the
+elastic buffer also waits for the other, and its link then comes up at the next
+alignment word on both lanes. A transfer offered in the first cycle after a
+port's ready has risen again is taken normally. None is lost or duplicated.
 
 In mode `shift` every reset synchronizer is held released.

@@ -1,0 +1,346 @@
+.. ============================================================================
+.. specification.rst  Cringle-FCU design specification
+.. ============================================================================
+
+===============================
+Cringle-FCU specification
+===============================
+
+1 Design
+========
+
+Cringle-FCU is the flow-control and congestion broadcast unit of the fabric
+element. It takes flow-control updates from 16 fabric links, keeps a reachable
+bit and a congested bit for each of 2,048 destination groups on each link,
+merges them with the state of the local queues, and sends every changed block
+of the result upstream on all 16 links. Each link is bonded from two lanes, and
+each of the 32 lanes runs on its own recovered clock. The fabric element holds
+twelve of these units.
+
+The unit is built in ASAP7 at a 1.0 GHz core clock and is implemented at two
+levels, listed below.
+
+=========  =========  ========================  ===========================================
+Level      Module     Instances                 Contents
+=========  =========  ========================  ===========================================
+partition  `fcu_port` `u_port_0` to `u_port_7`  links 2k and 2k+1, lanes 4k to 4k+3, two
+                                                stages of the 320-bit cell bus
+top        `fcu_top`  one                       the eight partitions, the crossbar, ten
+                                                SRAMs, sweep, merge, broadcast, depth
+                                                reports and the register port
+=========  =========  ========================  ===========================================
+
+Ports, message format, registers and the outcome of every meeting of requests
+are specified in the Cringle-FCU interface document. This document gives the
+structure, clocking, floorplan, and the derivation of sizes and margins.
+
+The receive queues follow the split between regular and high-priority data of
+the HIBI wrapper (interface revision r1, entity generics), and the elastic
+buffer is the Gray-pointer FIFO of the same wrapper's FIFO choices (generic
+`fifo_sel_g`, value 2, depth a power of two).
+
+2 Clocks and modes
+==================
+
+Every flop is on one of the clocks below in mode `func`. In mode `shift` every
+flop is on `test_clk`, selected by a clock multiplexer behind a wrapper at the
+root of each functional tree, with `scan_mode` and `scan_en` held at 1.
+
+=================  ========================================  ==========  ==========================
+Clock              Source                                    Period      Contents
+=================  ========================================  ==========  ==========================
+`core_clk`         port, chip PLL                            1.000 ns    all logic but the lane
+                                                                         input side and the
+                                                                         register port
+`cfg_clk`          divide by 2 of `core_clk` in the top,     2.000 ns    AXI4-Lite slave
+                   after the scan multiplexer
+`rx_lane_clk_N`    port, recovered by the SerDes,            1.204 ns    lane input register,
+                   830.08 MHz plus or minus 200 ppm                      write side of the
+                                                                         elastic buffer
+`test_clk`         port, pad                                 10.0 ns     every flop, `shift` only
+=================  ========================================  ==========  ==========================
+
+The lane period of 1.204 ns is the shortest that the tolerance allows. The lane
+clocks are asynchronous to `core_clk` and to each other. `cfg_clk` is
+synchronous to `core_clk` and is forwarded on `cfg_clk_out` from a leaf of its
+tree, so that the register master runs on the same edge. Transfers between
+`cfg_clk` and `core_clk` are ordinary timed paths, and the hold delay that the
+early `cfg_clk` leaves need is budgeted in the flow (section 7.9).
+
+3 Partition `fcu_port`
+======================
+
+The partition's units are listed below in data-flow order.
+
+==================  =====  =====================================================
+Unit                Count  Function
+==================  =====  =====================================================
+`lane_rx`           4      lane input register on the lane clock: valid, data
+                           and the alignment-word flag (34 bits)
+`elastic_buffer`    4      Gray-pointer FIFO of `EB_DEPTH` words of 33 bits,
+                           written on the lane clock and read on `core_clk`
+`link_deskew`       2      a 5-word `core_clk` store per lane, alignment search,
+                           pairing of the lanes into 64-bit messages
+`crc16_check`       2      CRC-16 and type check
+`link_state`        2      up and down state, error counters, link events,
+                           re-send requests, transmit stall
+`update_queue`      2      8 entries of 39 bits toward the top
+`event_queue`       2      2 entries: link down, link up, re-send
+`token_bucket`      2      one message per token interval, one token deep
+`msg_builder`       2      block holder, pending re-send request, type, spare
+                           bit and CRC-16, drives `tx_*`
+`cell_stage`        2      320-bit pipeline register with the valid flop
+                           clocked every cycle and the payload clock-gated
+==================  =====  =====================================================
+
+The read side of each elastic buffer takes a word whenever one is visible, at
+most one in each `core_clk` cycle, which is faster than any lane writes. The
+skew between the two lanes of a link is absorbed in the deskew store after the
+buffer, so the buffer itself only covers the pointer round trip. A lane has no
+back-pressure, so an overflow drops a word, takes the link down and is counted.
+
+4 Top `fcu_top`
+===============
+
+The top's units are listed below.
+
+==================  =====  =====================================================
+Unit                Count  Function
+==================  =====  =====================================================
+crossbar stage 1    16     per-link 2-entry skid buffer at the spine beside its
+                           partition, registered `upd_ready_L`
+crossbar stage 2    8      16-to-1 round-robin arbiter and multiplexer beside
+                           each bank
+reach bank          8      `fakeram7_256x32`, one word per link and block
+local state         1      `fakeram7_128x64`, profile and flag per group, with
+                           the depth-report frame and the threshold compares
+merge state         1      `fakeram7_128x64`, result and sent copy per group
+link events         1      event arbiter, up-link mask, zero pass
+sweep and merge     1      bank read address, accumulation of 128 groups,
+                           merge, write-back, 128-bit re-send register
+broadcast           1      block holder, `bc_*` to all partitions
+register port       1      AXI4-Lite slave on `cfg_clk`, register file and
+                           indirect memory access on `core_clk`
+clocking            1      scan multiplexers, `cfg_clk` divider
+==================  =====  =====================================================
+
+Every SRAM is single-port (one read or one write a cycle, no write mask) and
+sits behind a wrapper. The ASAP7 platform supplies `fakeram7_128x64` only as an
+empty stub, so the project keeps its own behavioural model of both macros.
+
+5 Resets
+========
+
+Each domain has its own active-low reset (`core_rst_n`, `cfg_rst_n` and
+`rx_lane_rst_n_N`), asserted asynchronously and released through a reset
+synchronizer behind a wrapper. The wrapper holds two flops with asynchronous
+clear followed by two plain flops on the same clock. Every other flop has a
+synchronous reset, driven only from the last plain flop, or none. The plain
+flops are needed because the output of an asynchronously cleared synchronizer
+falls at any point of the cycle, and would otherwise reach the D input of
+running logic with no setup or hold margin. With them both edges of the reset
+are synchronous to the receiving clock, and a short pulse is still caught.
+
+An elastic buffer is reset on both sides when either its lane reset or the core
+reset is asserted. Each side starts only when it has seen, through a
+synchronizer, that the other side is out of reset too, so that neither pointer
+runs against a stale partner.
+
+The result of each reset alone is given in the Cringle-FCU interface, section
+5. In mode `shift` the synchronizers are held released.
+
+6 Floorplan
+===========
+
+6.1 Top
+-------
+
+The partitions sit in two rows of four. The north row (`u_port_0` to
+`u_port_3`, west to east) is placed R0 and the south row (`u_port_4` to
+`u_port_7`, east to west) R180, so that every outer edge faces the die edge and
+every spine edge faces the spine. Channels between partitions are at most
+12 um wide.
+
+The cell bus enters on the west edge, runs east through the north row, turns
+south in a 12 um column on the east edge, runs west through the south row and
+leaves on the west edge. It has no flop outside the partitions and takes exactly
+16 cycles through the top.
+
+The spine runs the full width between the rows. The ten SRAMs sit in one row at
+its middle with their pin edges toward their arbiters, and the sweep, merge and
+depth-report logic lies between them. The register port, depth reports,
+`core_clk`, `test_clk` and the resets enter at the west end of the spine.
+
+The top routes signals up to M7. M8 and M9 carry the supply mesh.
+
+6.2 Partition
+-------------
+
+A partition has three bands. The lane band along the outer edge holds the lane
+registers, the elastic buffers with both pointer sides, deskew, CRC, link
+state, token buckets and message builders, so that every Gray pointer bus stays
+inside the band and never crosses the cell bus. The bus band in the middle holds
+the two 320-bit stages, stage 1 at the west edge and stage 2 at the east edge,
+with the cell pins on M4 and M6 at mid height. The spine band holds the queues,
+the broadcast holders and the configuration registers. Only registered
+`core_clk` signals cross the bus band, on vertical layers.
+
+Partitions route M1 to M6 and bring their supply out as M6 straps.
+
+7 Sizes and margins
+===================
+
+7.1 Elastic buffer depth
+------------------------
+
+The writer frees a slot only when it sees the read pointer move. Seen from the
+writer, the round trip is the write pointer's Gray bus (at most 600 ps), its
+synchronizer and the read (up to 3 `core_clk` cycles), and the read pointer's
+Gray bus and synchronizer (600 ps and up to 3 lane cycles):
+
+   3 x 1.000 ns + 3 x 1.204 ns + 2 x 0.600 ns = 7.81 ns = 6.5 lane words
+
+A Gray FIFO has a power-of-two depth, so 8 is the least depth that never
+overflows. 16 is the only other depth allowed. Depth 4 overflows even at zero
+skew. The first synthesis sets `EB_DEPTH` (section 7.5).
+
+7.2 Deskew store
+----------------
+
+A word becomes visible in the core domain between 1.0 and 2.6 ns after it is
+written: up to 600 ps of Gray bus and one to two `core_clk` cycles of
+synchronizer. The two lanes of a link cross separately, so their words can
+appear up to 1.6 ns (1.33 words) apart beyond their real skew. With 3 words of
+skew the early lane's store can therefore hold the alignment word and up to 4
+more words before the late lane shows its alignment word. The store is 5 words
+deep, and the skew error is raised only when a sixth word arrives, so 3 words
+of skew never takes a link down at any lane phase.
+
+7.3 Queues
+----------
+
+A neighbour sends at most one message per 39 `core_clk` cycles on a link
+(section 7.4), so the partition's 8-entry update queue covers 312 cycles with
+`upd_ready_L` low. The longest such wait is after a core reset, when all 16
+links come up together and the top serves their zero passes one after the
+other: 16 x (16 + 1) = 272 cycles.
+
+The event queue holds 2 entries. A link-up waits for room, a link-down replaces
+the newest entry of a full queue, and a re-send event is not queued behind a
+re-send or link-up of the same link (Cringle-FCU interface, section 3.4). No
+sequence of events can then be lost, since the top acts on the last state of a
+link and every link-up marks every block.
+
+7.4 Token interval and stall
+----------------------------
+
+At the fastest lane rate 32 words take 32 x 1.204462 ns = 38.54 ns, so a
+message may go out at most once in 39 `core_clk` cycles. The interval register
+is clamped at 39. A transmit is stalled after 4 intervals (156 cycles at the
+least interval) without `tx_ready_L`.
+
+7.5 Partition outline
+---------------------
+
+The partition outline is derived from the first synthesis at 54% starting
+utilization. Its figures are in the run record of that synthesis (section 9).
+
+7.6 Spine height
+----------------
+
+The spine's height is set by the horizontal wires through its middle. There
+the SRAMs block M1 to M4 over their 42 um height, M2 serves the cells and M8
+carries power, so the crossing wires use M6 (64 nm pitch) over the full height
+and M4 (48 nm pitch) only outside the SRAM row. About 740 wires cross the
+centre: the 16 links' update paths toward the banks, the broadcast bus and the
+indirect access. With 60% of tracks usable, a height H in um gives
+
+   0.6 x (H / 0.064) + 0.6 x ((H - 42) / 0.048)  tracks
+
+which reaches 740 at H = 58 um. The spine is about 70 um high, which leaves a
+quarter of the tracks for the spine logic and the SRAM pins.
+
+7.7 Die outline
+---------------
+
+With four partitions of width W and three 12 um channels in a row, and two
+partition rows of height W around a 70 um spine, the die is about
+4W + 36 um wide and 2W + 70 um high, plus the east column of the cell bus.
+
+7.8 Static IR drop
+------------------
+
+The limit of 2.5% is shared between the levels, because their drops add at a
+partition's cells. The partition's own grid carries only its own current and
+gets 0.5%. The top's grid carries every partition's current and the 64 mW of
+the SRAMs (8 x 6 mW and 2 x 8 mW) in about 150 by 45 um, and gets 2.0%. The
+top is fed on a 30 um grid of points on its M9 straps, the bump pitch assumed
+here, and a 15 um grid over the SRAM row.
+
+7.9 Clock trees
+---------------
+
+The tree budgets below keep the flat figures inside the limits after the 5%
+derate.
+
+==================  ===============================  =========================  ===========================
+Clock               Top part                         Partition part             Flat
+==================  ===============================  =========================  ===========================
+`core_clk`          300 ps to the partition pins,    250 ps from the pin,       (300 + 250) x 1.05 =
+                    top leaves at the partitions'    multiplexer included       578 ps, limit 600 ps,
+                    mean                                                        skew 100 ps
+lane clock          under 30 ps to the partition pin 280 ps from the pin,       (30 + 280) x 1.05 =
+                                                     multiplexer included       326 ps, limit 350 ps,
+                                                                                skew 80 ps
+`cfg_clk`           about 380 ps from `core_clk`     none                       380 x 1.05 = 399 ps,
+                                                                                limit 420 ps
+==================  ===============================  =========================  ===========================
+
+The `cfg_clk` leaves arrive up to about 170 ps before the top's `core_clk`
+leaves. Every `cfg_clk` to `core_clk` bit therefore needs that much hold
+delay, which is budgeted as delay cells on the few registered request and
+response bits between the AXI slave and the register file.
+
+7.10 Port budgets
+-----------------
+
+Every partition port is registered on the partition's side, and every top input
+that feeds a partition is registered on the top's side or goes straight to a
+partition pin. The partition's budgets split each boundary cycle explicitly and
+count from the mean register arrival.
+
+================  ==========  ===================================================
+Interface         Budget      Derivation
+================  ==========  ===================================================
+cell bus          650 ps      320 ps inside each partition (1000 - 650 - 30 ps of
+                  in and out  uncertainty), 330 ps left for the hop between two
+                              partitions, the skew and the derate; at the top
+                              ports 450 ps leaves 230 ps for the top wire
+spine ports       600 ps      370 ps inside the partition, the rest for the
+                              top's registers beside it
+link transmit     520 ps      the top's 500 ps plus 20 ps of top wire
+lane data         560 ps      the top's 540 ps, counted from the lane clock at
+                              the top's pin, plus under 30 ps of top clock path;
+                              counted from the partition's own lane clock pin
+================  ==========  ===================================================
+
+A Gray pointer bit must reach its capture flop within 600 ps, with a spread of
+200 ps or less across its bus. Each bus is bounded by a maximum delay in the
+constraints and reported bit by bit from flat timing.
+
+8 Verification
+==============
+
+The reference model (model/) and the two testbenches are written from this
+specification and the interface document by engineers other than the RTL's
+authors. The partition's testbench prints `FIGURE cell_bus_cycles N`. The top's
+testbench runs the RTL of all eight partitions and prints
+`FIGURE sweep_cycles N` (one full sweep with no update traffic),
+`FIGURE depth_flag_cycles N` (report to readable flag, with reports held back
+to back) and `FIGURE cell_bus_cycles N`. The design review table
+(doc/design_review.rst) names the run that covers each finding.
+
+The project's own scripts cover what the `signoff` command does not measure:
+scan shift through every chain, the four-state reset simulation, flat timing of
+the whole hierarchy, clock insertion and skew per clock, the per-bus Gray
+report, the SLVT share and the floorplan rules.
