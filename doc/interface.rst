@@ -495,8 +495,11 @@ Reset               Result
                     signals are low
 ==================  ===========================================================
 
-A reset input is released through its synchronizer, so the logic behind a
-port leaves reset on the fourth rising edge of the port's clock after the
+A reset input reaches the logic only through its synchronizer, on both edges.
+The logic behind a port enters reset at the third rising edge of the port's
+clock after the reset input falls. A transfer taken at or before that edge is
+lost with the rest of the state, and after that edge ready outputs are low. The
+logic leaves reset on the fourth rising edge of the port's clock after the
 reset input rises. Until then ready outputs are low, `cell_out[319]` is low,
 cells on `cell_in` and lane words are dropped, and nothing is sent. The first
 cell carried after a core reset is the one on `cell_in` at the fifth rising

@@ -1,0 +1,93 @@
+.. ============================================================================
+.. design_review.rst  review findings and their coverage
+.. ============================================================================
+
+===========================
+Cringle-FCU design review
+===========================
+
+1 Findings
+==========
+
+The plan was reviewed twice before design work, each time from the
+requirements and the plan alone, by reviewers who had no part in it. Each
+finding below gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. A testbench run is named
+as `bench:TEST` (partition) or `top:TEST` (top), after its `+test` argument. A
+cover marked "not run" is a check of the first full layout pass, which has not
+been made yet.
+
+1.1 First review
+----------------
+
+The first review's findings are listed below.
+
+====  ==========================================  ========  ======================================  ==================================
+Item  Failing case                                Severity  Fix                                     Cover
+====  ==========================================  ========  ======================================  ==================================
+R1    reports held valid admit 4 port cycles of   serious   fixed 4-cycle frame, ready only in the  top:depth (`depth_flag_cycles`,
+      work in 3, so flags lag without bound and             slot before a read slot, register       sweep still 256 cycles)
+      the sweep never gets the port                         access in unused report pairs
+R2    a depth-8 buffer that also holds the skew   serious   skew held in a `core_clk` store after   bench:skew at both lane-clock
+      drops word 8 of the early lane                        the buffer, depth derived from the      extremes, specification 7.1
+                                                            pointer round trip
+R3    the link-up zero pass erases the first      serious   `upd_ready_L` low while the link is     bench:basic, top:linkup
+      update after alignment                                masked, 8-entry partition queue
+R4    a one-sided drop, a core reset or a CRC     serious   re-send request on link-up and after a  top:lane_reset, top:core_reset,
+      error leaves a stale table                            CRC error; a received request marks     top:crc_error, bench:errors
+                                                            every block
+R5    one transmit never ready stops every link   serious   stall after 4 token intervals, left     bench:stall, top:stall
+                                                            out of the broadcast ready, re-send
+                                                            when it drains
+R6    partition port budgets use the whole        serious   650 ps cell bus budgets from the mean   flat timing, not run
+      boundary cycle, so the flat path fails                arrival, 560 ps lane data at the pin
+R7    the spine cannot carry its horizontal       serious   spine about 70 um high                  top global route congestion map,
+      wires at 50 um                                                                                not run
+R8    the IR split does not follow the SRAM       serious   0.5% partition and 2.0% top, dense      signoff ir at each level and the
+      power                                       estimate  feed points over the SRAM row           summed drop, not run
+R9    a gated valid flop repeats the last cell    minor     valid flop clocked every cycle, only    bench:cells
+                                                            the payload gated
+R10   a register write to the local state         minor     the write replaces the profile fields   top:depth
+      clears a report's flag                                only, in one read and write-back pair
+R11   the merge-state port has no free cycle      minor     write back changed words only, re-send  top:sweep (with register reads)
+                                                            marks in a register
+R12   a token interval below 39 sends too fast    minor     interval clamped at 39                  top:registers, bench:workload
+R13   `cfg_clk` leaves arrive about 170 ps        minor     hold delay budgeted on the few          hold at FF in the top and flat
+      before the `core_clk` leaves                          registered crossing bits                timing, not run
+R14   the partition outline was given two ways    minor     one outline from the first synthesis    floorplan check in CI
+R15   the lane clock budget had no margin         minor     280 ps partition tree with the          clock script on the flat
+                                                            multiplexer                             hierarchy, not run
+====  ==========================================  ========  ======================================  ==================================
+
+1.2 Second review
+-----------------
+
+The second review worked further cases through the plan. Each held for the
+plan, and the specification now carries the fix.
+
+====  ==========================================  ========  ======================================  ==================================
+Item  Failing case                                Severity  Fix                                     Cover
+====  ==========================================  ========  ======================================  ==================================
+S1    two units confirm a lost route to each      serious   a configured downstream bit per link;   top:downstream
+      other for ever, because the merge counts              only downstream links count in both
+      every up link                                         merged results
+S2    lane 1 of a valid update can equal the      serious   the pattern's top byte is no message    bench:spare
+      alignment word, so the link goes down                 type, and the sender sets bit 48 when
+      again on every re-send                                lane 1 would equal the pattern
+S3    local flags power up random and software    serious   every local-state and merge-state       top:registers (random SRAM start)
+      cannot clear them                                     word written after core reset, ports
+                                                            held until done
+S4    a re-send request lost to a CRC error       serious   a CRC error also posts a re-send        bench:errors, top:crc_error
+      leaves the table empty                                event
+S5    the 3-word store overflows at 3 words of    serious   5-word store, skew error only on a      bench:skew (lane phases swept)
+      skew when the pointer crossings differ                sixth word
+S6    a lane reset changes synchronous-reset      serious   two plain flops after each reset        four-state reset simulation,
+      inputs of running core logic mid-cycle                synchronizer                            not run
+====  ==========================================  ========  ======================================  ==================================
+
+2 Limits of the covers
+======================
+
+RTL simulation has no wire delay, so S5 is covered by the lane phases and rates
+that the testbench sweeps, not by unequal pointer delays. The Gray bus bounds of
+the constraints and the per-bus report from flat timing cover the delays.

@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// sram_256x32.sv  Single-port 256x32 SRAM wrapper
+// ----------------------------------------------------------------------------
+
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        chip_enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  // Read data is valid in the cycle after the read only.
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
