@@ -293,8 +293,9 @@ merge state         1      block            group i at bits 4i+3 (reachable),
 An update from link L is written as a whole word to bank `block[6:4]` at
 address `{block[3:0], L}`. Updates of one link are written in arrival order.
 Updates of different links to one bank are served round robin, so their order
-is free. `upd_ready_L` is low while link L is masked (section 4.4), so no
-update of a link can be written before its zero pass ends.
+is free. `upd_ready_L` is low while link L is masked or has an event waiting
+at the top (section 4.4), so no update of a link can be written before its
+zero pass ends.
 
 4.4 Link events
 ---------------
@@ -307,16 +308,27 @@ Event       Action
 ==========  =================================================================
 link down   mask bit cleared at once, the link's updates still in the
             crossbar are discarded
-link up     zero pass: the link's 128 words in the banks are written with 0
-            in 16 cycles, then the mask bit is set and every block is marked
-            for re-send
+link up     mask bit cleared and the link's updates in the crossbar
+            discarded, then the zero pass writes the link's 128 words in the
+            banks with 0 in 16 cycles, ahead of every other bank access; then
+            the mask bit is set and every block is marked for re-send
 re-send     every block is marked for re-send
 ==========  =================================================================
 
 An update and the zero pass never meet on a word, because the link's
-`upd_ready_L` is low until the zero pass ends. The first message after the
+`upd_ready_L` is low from the moment an event of the link is seen at the top
+until the zero pass ends. The mask bit alone is not enough. A receive side can
+go down and up again before the top has taken the down event, and the
+neighbour's re-sent updates would then be written while the mask bit is still
+set and erased by the zero pass that follows. The first message after the
 alignment word that brings the link up is queued in the partition and written
 after the zero pass.
+
+The table protocol carries no sequence number, so every lost message shows up
+either as a CRC error or as a link going down, and each of these leads to a
+full re-send. Only links that lead downstream for every group may have their
+`LINK_DOWNSTREAM` bit set. A loop of downstream links keeps a withdrawn route
+alive.
 
 4.5 Sweep and merge
 -------------------
