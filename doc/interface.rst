@@ -162,7 +162,10 @@ link-down event, counts the change in `sts_link_downs_L` and searches for
 alignment again. When the link is up again it posts a link-up event and sends a
 re-send request on `tx_data_L`.
 
-While the link is up, each message is handled as below.
+Messages are handled from the slot after the alignment word that brings the
+link up, even while its up event still waits for room in the event queue. The
+update queue holds 8 entries. While the link is up, each message is handled as
+below.
 
 =====================  =======================================================
 Message                Action
