@@ -139,7 +139,10 @@ each lane into a message. A slot in which both lanes carry the alignment word is
 skipped. The link is up while it is aligned, enabled and neither of its lanes
 nor the core is in reset.
 
-The link goes down on any of the causes below.
+After the link goes down, both deskew stores are emptied, and the search
+starts again only once both lanes' buffers accept words on both sides, so an
+alignment word seen on one lane during a lane reset of the other is never
+paired. The link goes down on any of the causes below.
 
 =========================  ======================================================
 Cause                      Seen as
@@ -339,7 +342,7 @@ alive.
 The sweep reads all eight banks in step, one address a cycle, address
 `{k, L}` with L counting fastest. After the 16 reads of `k` it has accumulated
 blocks 16b+k for b 0 to 7. A full sweep is 256 reads. A cycle in which any bank
-is written (update, zero pass or register access) holds the sweep, so with no
+is busy (update write, zero pass or any register access) holds the sweep, so with no
 such traffic a sweep takes exactly 256 cycles and each block is evaluated once
 in every 256 cycles, at the same point of the sweep. `CTRL.sweep_enable` low
 stops the sweep at the end of a block.
@@ -360,7 +363,8 @@ together, the lowest-numbered one offered is taken. A block not taken is
 offered again on a later sweep.
 
 The result and sent copy are written back to the merge state only when they
-change.
+change. The re-send marks are 0 after core reset. Every link that comes up
+afterwards marks every block.
 
 4.6 Broadcast
 -------------
@@ -381,11 +385,11 @@ Slot        Use
 0           read for one report or register access
 1           write-back for that report or register write
 2           sweep read
-3           sweep read; `bm_depth_ready` may be high
+3           sweep read; `bm_depth_ready` high
 ==========  ==================================================================
 
-`bm_depth_ready` is high only in slot 3, so a report is taken at most once in
-4 cycles. A taken report reads the word of block `group[10:4]` in the next
+`bm_depth_ready` is high in slot 3 of every frame whose slots 0 and 1 are
+free, and in no other cycle, so a report is taken at most once in 4 cycles. A taken report reads the word of block `group[10:4]` in the next
 slot 0, and in slot 1 writes it back with the flag of group `group[3:0]` set to
 1 if `bm_depth_value` is greater than the threshold of the group's profile, else
 to 0. The flag is written 2 cycles after the handshake and a read in the next
@@ -441,8 +445,11 @@ bit that is set by hardware in the cycle of a write that clears it stays set.
 A write to MEM_CTRL starts one access. Memory 0 to 7 is reach bank 0 to 7
 (8-bit address, bits 31:0 of the word), 8 the local state and 9 the merge state
 (7-bit address, 64-bit word). The write response is sent when the access is
-done. A memory number above 9 accesses nothing and is answered SLVERR. A read
-leaves the word in MEM_RDATA. Each access waits for a free cycle of its
+done. A memory number above 9 accesses nothing and is answered SLVERR, and
+MEM_CTRL still keeps the written fields. MEM_CTRL reads back its three fields
+and 0 elsewhere. A read leaves the word in MEM_RDATA, with MEM_RDATA_HI 0
+after a reach bank read. The reach banks are not initialised, so a word of a
+link that has never been up reads whatever the SRAM holds. Each access waits for a free cycle of its
 memory's port, as below.
 
 ==============  ==============================================================
