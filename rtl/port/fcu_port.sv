@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module fcu_port #(
-  parameter int EB_DEPTH = 8
+  parameter int EB_DEPTH = 16
 ) (
   // -- Lane receive ----------------------------------------------------------
   input  logic         rx_lane_clk_0,

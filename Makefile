@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------------
+# Makefile  Cringle-FCU builds and partition stages
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME   ?= /opt/orfs/flow
+THREADS     ?= 8
+EB_DEPTH    ?= 16
+VT          ?= LVT RVT
+
+# ============================================================================
+# Partition fcu_port
+# ============================================================================
+
+PORT        := build/fcu_port
+PORT_ORFS   := $(PORT)/orfs
+PORT_SYNTH  := $(PORT_ORFS)/results/asap7/fcu_port
+PORT_RTL    := $(if $(wildcard designs/fcu_port.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fcu_port.json"))["files"]))'),$(wildcard rtl/fcu_pkg.sv rtl/lib/*.sv rtl/port/*.sv))
+PORT_TCL    := $(wildcard flow/common/*.tcl) flow/fcu_port/settings.tcl
+PORT_CI_DB  ?= 3_2_place.odb
+
+# The platform's own list is overwritten from here, with DFFHQx4 added.
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+OPENROAD    := openroad -no_init -exit -threads $(THREADS)
+PORT_ENV    := FLOW_HOME=$(FLOW_HOME) FCU_VT="$(VT)" FCU_THREADS=$(THREADS) PORT_BUILD=$(PORT)
+
+.PRECIOUS: $(PORT_SYNTH)/eb%/1_2_yosys.v
+
+# Stage run: script, log name, further environment
+define port_stage
+	@mkdir -p $(PORT)/logs
+	$(PORT_ENV) $(3) $(OPENROAD) flow/fcu_port/$(1).tcl 2>&1 | tee $(PORT)/logs/$(2).log
+endef
+
+.PHONY: FORCE port-synth port-floorplan port-taps port-pdn port-pins port-scan port-gpl \
+        port-place port-timing port-views port-check port-early port-image port-ci port-clean
+
+port-synth:     $(PORT)/1_synth.v
+port-floorplan: $(PORT)/2_1_floorplan.odb
+port-taps:      $(PORT)/2_2_taps.odb
+port-pdn:       $(PORT)/2_3_pdn.odb
+port-pins:      $(PORT)/2_4_pins.odb
+port-scan:      $(PORT)/2_5_scan.odb
+port-gpl:       $(PORT)/3_1_gpl.odb
+port-place:     $(PORT)/3_2_place.odb
+port-timing:    $(PORT)/reports/3_2_place_func.summary $(PORT)/reports/3_2_place_shift.summary
+port-views:     $(PORT)/views/fcu_port.lef $(PORT)/views/fcu_port_slow.lib $(PORT)/views/fcu_port_fast.lib
+
+# Synthesis
+# Only the netlist is taken from ORFS. The SDC is no prerequisite, because
+# synthesis reads nothing from it but the period, which config.mk gives.
+$(PORT_SYNTH)/eb%/1_2_yosys.v: $(PORT_RTL) flow/fcu_port/config.mk
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/fcu_port/config.mk \
+	    WORK_HOME=$(CURDIR)/$(PORT_ORFS) FLOW_VARIANT=eb$* EB_DEPTH=$* THREADS=$(THREADS) \
+	    PROJECT=$(CURDIR) PORT_RTL="$(abspath $(PORT_RTL))" DONT_USE_CELLS="$(PORT_DONT_USE)" \
+	    $(CURDIR)/$@
+
+# The depth file changes only with EB_DEPTH, so that a new depth replaces
+# the netlist even when its synthesis is older.
+$(PORT)/eb_depth: FORCE
+	@mkdir -p $(PORT)
+	@echo $(EB_DEPTH) | cmp -s - $@ || echo $(EB_DEPTH) > $@
+
+$(PORT)/1_synth.v: $(PORT_SYNTH)/eb$(EB_DEPTH)/1_2_yosys.v $(PORT)/eb_depth
+	@mkdir -p $(PORT)/reports
+	cp $< $@
+	cp $(PORT_ORFS)/reports/asap7/fcu_port/eb$(EB_DEPTH)/synth_stat.txt $(PORT)/reports/1_synth_stat.txt
+
+# Floorplan
+$(PORT)/2_1_floorplan.odb: $(PORT)/1_synth.v flow/fcu_port/floorplan.tcl $(PORT_TCL)
+	$(call port_stage,floorplan,2_1_floorplan)
+
+$(PORT)/2_2_taps.odb: $(PORT)/2_1_floorplan.odb flow/fcu_port/taps.tcl
+	$(call port_stage,taps,2_2_taps)
+
+$(PORT)/2_3_pdn.odb: $(PORT)/2_2_taps.odb flow/fcu_port/pdn.tcl
+	$(call port_stage,pdn,2_3_pdn)
+
+$(PORT)/2_4_pins.odb: $(PORT)/2_3_pdn.odb flow/fcu_port/pins.tcl
+	$(call port_stage,pins,2_4_pins)
+
+$(PORT)/2_5_scan.odb: $(PORT)/2_4_pins.odb flow/fcu_port/scan.tcl
+	$(call port_stage,scan,2_5_scan)
+
+# Placement
+$(PORT)/3_1_gpl.odb: $(PORT)/2_5_scan.odb flow/fcu_port/gpl.tcl constraints/fcu_port_func.sdc
+	$(call port_stage,gpl,3_1_gpl)
+
+$(PORT)/3_2_place.odb: $(PORT)/3_1_gpl.odb flow/fcu_port/place.tcl
+	$(call port_stage,place,3_2_place)
+
+# Timing and stage gates, in each mode
+$(PORT)/reports/%_func.summary: $(PORT)/%.odb flow/fcu_port/timing.tcl constraints/fcu_port_func.sdc
+	$(call port_stage,timing,$*_func,TIMING_DB=$*.odb TIMING_MODE=func)
+
+$(PORT)/reports/%_shift.summary: $(PORT)/%.odb flow/fcu_port/timing.tcl constraints/fcu_port_shift.sdc
+	$(call port_stage,timing,$*_shift,TIMING_DB=$*.odb TIMING_MODE=shift)
+
+# Views for the top, one corner a session
+$(PORT)/views/fcu_port_%.lib: $(PORT)/3_2_place.odb flow/fcu_port/views.tcl constraints/fcu_port_func.sdc
+	$(call port_stage,views,views_$*,VIEW_DB=3_2_place.odb VIEW_CORNER=$*)
+
+$(PORT)/views/fcu_port.lef: $(PORT)/views/fcu_port_slow.lib
+
+# Floorplan rules, sign-off's early checks and the picture
+port-check: $(PORT)/$(PORT_CI_DB)
+	$(PORT_ENV) CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+port-early: $(PORT)/$(PORT_CI_DB)
+	signoff run signoff/fcu_port.toml --early $<
+
+port-image: $(PORT)/3_2_place.odb
+	$(PORT_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=3_2_place.odb IMAGE_FILE=runs/fcu_port_place_eb$(EB_DEPTH).png \
+	    $(OPENROAD) flow/fcu_port/image.tcl
+
+port-ci: $(PORT)/reports/$(basename $(PORT_CI_DB))_func.summary port-early port-check
+
+port-clean:
+	rm -rf $(PORT)/*.odb $(PORT)/*.v $(PORT)/eb_depth $(PORT)/logs $(PORT)/reports $(PORT)/views
+
+FORCE:
+
+-include flow/fcu_top/rules.mk
+
+# ============================================================================
+# Project checks
+# ============================================================================
+
+.PHONY: ci reset-sim reset-sim-netlist reset-sim-bad slvt-share slvt-share-bad
+
+ci:
+	bash scripts/ci.sh
+
+reset-sim:
+	scripts/reset_sim.sh fcu_port
+	scripts/reset_sim.sh fcu_top
+
+reset-sim-netlist: $(PORT)/1_synth.v build/fcu_top/1_synth.v
+	scripts/reset_sim.sh fcu_port $(PORT)/1_synth.v
+	scripts/reset_sim.sh fcu_top build/fcu_top/1_synth.v $(PORT)/1_synth.v
+
+reset-sim-bad:
+	@mkdir -p build/reset_sim
+	! scripts/reset_sim.sh --wrapper tests/cases/reset_bad_port.sv fcu_port | tee build/reset_sim/bad_port.txt
+	grep -q "unknown after reset tx_valid_0, not 0 in reset bc_ready_1" build/reset_sim/bad_port.txt
+
+slvt-share: $(PORT)/3_2_place.odb build/fcu_top/1_synth.v
+	SLVT_NAME=fcu_port SLVT_INPUT=$(PORT)/3_2_place.odb $(OPENROAD) scripts/slvt_share.tcl
+	tclsh scripts/slvt_share.tcl fcu_top build/fcu_top/1_synth.v
+
+slvt-share-bad: $(PORT)/3_2_place.odb
+	! tclsh scripts/slvt_share.tcl slvt_bad tests/cases/slvt_bad.v
+	! SLVT_NAME=fcu_port SLVT_INPUT=$(PORT)/3_2_place.odb SLVT_EDIT=tests/cases/slvt_swap.tcl \
+	    $(OPENROAD) scripts/slvt_share.tcl
+
+include flow/model.mk

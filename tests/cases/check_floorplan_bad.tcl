@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# check_floorplan_bad.tcl  placed partition edited to break its rules
+# ----------------------------------------------------------------------------
+
+# Applied in memory to a placed database by CHECK_EDIT. The floorplan check
+# must fail on the moved pin, the plain flop, the cell in the keep-out ring
+# and the supply strap on M7.
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+# cell_in[0] moved to the north edge
+set pin [lindex [[$block findBTerm {cell_in[0]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set x [expr {[[$block getDieArea] xMax] / 2}]
+set y [[$block getDieArea] yMax]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer $x [expr {$y - 480}] [expr {$x + 96}] $y
+
+# Plain flop placed in the keep-out ring
+set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] bad_plain_flop]
+$flop setLocation 0 0
+$flop setPlacementStatus PLACED
+
+# Supply strap on M7
+set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
+odb::dbSBox_create $strap [$tech findLayer M7] 0 4000 8000 4400 STRIPE
