@@ -406,6 +406,7 @@
   "spec": "doc/specification.rst",
   "model": "model/fcu_top_model.sv",
   "macros": [
+    "fcu_port",
     "fakeram7_256x32",
     "fakeram7_128x64"
   ],

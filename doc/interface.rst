@@ -140,9 +140,14 @@ skipped. The link is up while it is aligned, enabled and neither of its lanes
 nor the core is in reset.
 
 After the link goes down, both deskew stores are emptied, and the search
-starts again only once both lanes' buffers accept words on both sides, so an
-alignment word seen on one lane during a lane reset of the other is never
-paired. The link goes down on any of the causes below.
+starts again 4 cycles after both lanes' buffers accept words on both sides, so
+an alignment word seen on one lane during a lane reset of the other is never
+paired. While searching, an alignment word that waits 8 cycles without its
+partner on the other lane is dropped. The far end must send alignment words at
+least 16 slots apart. One case remains in which a link can go down twice after
+a lane reset: the reset lane leads by 3 words and an alignment word falls in
+its last dropped slots, so the other lane's late copy of it looks live. The
+link then comes up correctly at the next alignment word. The link goes down on any of the causes below.
 
 =========================  ======================================================
 Cause                      Seen as

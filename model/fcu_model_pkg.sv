@@ -26,11 +26,18 @@ package fcu_model_pkg;
   localparam int          LINK_UP_LATENCY     = 64;
   localparam int          LINK_DOWN_LATENCY   = 16;
   localparam int          RESEND_SLACK        = 64;
-  localparam int          RESET_LATENCY       = 4;
+
+  // Reset timing at the ports. The logic enters reset at the third core edge
+  // after core_rst_n falls and leaves it on the fourth after it rises. A lane
+  // may drop words for 8 lane cycles after the later of its own reset and
+  // the core reset.
+  localparam int          RESET_LATENCY       = 3;
+  localparam int          RELEASE_LATENCY     = 4;
+  localparam int          LANE_RELEASE_CYCLES = 8;
 
   // An alignment word that reaches the model this soon after the link went
-  // down, or after core reset, may or may not bring the partition up. The
-  // far end holds its alignment words back for longer than this.
+  // down for a cause other than a reset may or may not bring the partition
+  // up. The far end holds its alignment words back for longer than this.
   localparam int          ALIGN_GUARD         = 24;
 
   localparam int          COUNT_CRC           = 0;
@@ -140,6 +147,8 @@ package fcu_model_pkg;
       return "spare bit set without need";
     if (message[63:56] == TYPE_RESEND && message[47:16] != 0)
       return "re-send request with a nonzero state";
+    if (message[63:56] == TYPE_RESEND && message[55:49] != 0)
+      return "re-send request with a nonzero block";
     return "";
   endfunction
 
@@ -320,7 +329,7 @@ package fcu_model_pkg;
   // Link reference model
   // ==========================================================================
   typedef enum int {RX_DOWN, RX_WAIT, RX_UP} rx_state_e;
-  typedef enum int {BLOCK_PENDING, BLOCK_MANDATORY, BLOCK_OPTIONAL, BLOCK_FORBIDDEN} block_tag_e;
+  typedef enum int {BLOCK_MANDATORY, BLOCK_FORBIDDEN} block_tag_e;
 
   // One link's ports as sampled just before a core_clk edge
   typedef struct packed {
@@ -364,6 +373,7 @@ package fcu_model_pkg;
 
     // configuration
     bit               enabled;
+    longint           enable_time;
     int               token_interval;
     bit               updates_blocked;
 
@@ -374,6 +384,7 @@ package fcu_model_pkg;
     longint           release_time;
     longint           clear_time;
     longint           down_time;
+    longint           guard_end;
     string            errors[$];
 
     // receive
@@ -401,8 +412,9 @@ package fcu_model_pkg;
     int               wait_cycles;
     bit               stall_reported;
     bit               offer_reported;
+    bit               kept_offer;
+    logic [63:0]      kept_data;
     longint           stall_end;
-    bit               stall_history[$];
     int               bc_low_cycles;
     int               transmitted;
     int               shortest_gap;
@@ -411,11 +423,13 @@ package fcu_model_pkg;
     function new(string name);
       this.name       = name;
       enabled         = 1'b1;
+      enable_time     = -1000;
       token_interval  = MIN_TOKEN_INTERVAL;
       updates_blocked = 1'b0;
       now             = 0;
       clear_time      = -1000;
       down_time       = -1000;
+      guard_end       = -1000;
       release_time    = -1000;
       delivered       = 0;
       transmitted     = 0;
@@ -442,7 +456,6 @@ package fcu_model_pkg;
       updates.delete();
       events.delete();
       blocks.delete();
-      stall_history.delete();
       in_reset         = 1'b1;
       reset_cycles     = 0;
       down_expected    = 1'b0;
@@ -458,8 +471,10 @@ package fcu_model_pkg;
       wait_cycles      = 0;
       stall_reported   = 1'b0;
       offer_reported   = 1'b0;
+      kept_offer       = 1'b0;
       stall_end        = -1000;
       bc_low_cycles    = 0;
+      guard_end        = now;
     endfunction
 
     // Lane reset, skew and the like, seen at the moment the bench causes it
@@ -476,7 +491,43 @@ package fcu_model_pkg;
         epoch++;
         down_time = now;
       end
+      guard_end = now + ALIGN_GUARD;
       set_state(RX_DOWN);
+    endfunction
+
+    // The lane release window, which the bench tracks, takes the place of
+    // the alignment guard after a lane reset.
+    function void lane_reset();
+      link_down();
+      guard_end = now;
+    endfunction
+
+    // cfg_link_enable changed outside a reset, at the edge that the bench
+    // drives it
+    function void set_enable(bit value);
+      if (value == enabled)
+        return;
+      enabled     = value;
+      enable_time = now;
+      if (value)
+        return;
+      link_down();
+      drop_held_blocks(previous);
+      kept_offer = previous.tx_valid;
+      kept_data  = previous.tx_data;
+    endfunction
+
+    // A stall or a disable drops the block in the holder. The message already
+    // offered still goes.
+    function void drop_held_blocks(link_sample_t s);
+      int offered;
+      offered = -1;
+      foreach (blocks[i])
+        if (offered < 0 && blocks[i].tag == BLOCK_MANDATORY)
+          offered = i;
+      foreach (blocks[i])
+        if (i != offered || !s.tx_valid || build_update(blocks[i].data) != s.tx_data)
+          blocks[i].tag = BLOCK_FORBIDDEN;
     endfunction
 
     // An uncertain count is given as a range
@@ -514,7 +565,11 @@ package fcu_model_pkg;
       last_cause  = now;
     endfunction
 
+    // While the link waits for event room its up event goes first and then
+    // covers the re-send.
     function void post_resend_event();
+      if (state == RX_WAIT)
+        return;
       foreach (events[i])
         if (events[i] == EVENT_RESEND || events[i] == EVENT_UP)
           return;
@@ -537,21 +592,21 @@ package fcu_model_pkg;
     // ------------------------------------------------------------------------
     // Receive slots
     // ------------------------------------------------------------------------
-    function void receive_slot(slot_t slot);
+    // live is low for a slot that either lane delivers inside a reset or its
+    // release window
+    function void receive_slot(slot_t slot, bit live = 1'b1);
       bit align0;
       bit align1;
-      if (!slot.valid || in_reset || !enabled)
+      if (!slot.valid || !live || in_reset || !enabled)
         return;
       align0 = slot.word0 == ALIGN_WORD;
       align1 = slot.word1 == ALIGN_WORD;
       if (align0 && align1) begin
-        if (state == RX_DOWN && now - down_time > ALIGN_GUARD && now - release_time > ALIGN_GUARD)
+        if (state == RX_DOWN && now > guard_end)
           bring_up();
         return;
       end
-      if (state == RX_WAIT)
-        error("bench: message sent while the link waits for event room");
-      if (state != RX_UP)
+      if (state == RX_DOWN)
         return;
       if (align0 || align1) begin
         link_down();
@@ -638,7 +693,9 @@ package fcu_model_pkg;
       fault = transmit_fault(data);
       if (fault != "")
         error($sformatf("transmitted %016h: %s", data, fault));
-      if (!enabled)
+      if (!enabled && kept_offer && data == kept_data)
+        kept_offer = 1'b0;
+      else if (!enabled)
         error("disabled link transmitted");
       if (tx_seen) begin
         if (now - last_tx < token_interval)
@@ -670,7 +727,7 @@ package fcu_model_pkg;
         return;
       end
       for (int i = 0; i < match; i++)
-        if (blocks[i].tag == BLOCK_MANDATORY || blocks[i].tag == BLOCK_PENDING)
+        if (blocks[i].tag == BLOCK_MANDATORY)
           error($sformatf("block %010h taken at cycle %0d was skipped", blocks[i].data, blocks[i].time_taken));
       repeat (match + 1)
         void'(blocks.pop_front());
@@ -694,6 +751,11 @@ package fcu_model_pkg;
         in_reset     = 1'b0;
         release_time = now;
       end
+      if (now - release_time < RELEASE_LATENCY + 1) begin
+        check_quiet(now_sample);
+        previous = now_sample;
+        return;
+      end
       if (now_sample.clear_counters)
         clear_counters();
       check_receive(now_sample);
@@ -704,13 +766,13 @@ package fcu_model_pkg;
 
     function void check_quiet(link_sample_t s);
       if (s.tx_valid || s.upd_valid || s.hpq_valid)
-        error("valid high during core reset");
+        error("valid high while the logic is in core reset");
       if (s.bc_ready)
-        error("bc_ready high during core reset");
+        error("bc_ready high while the logic is in core reset");
       if (s.link_up || s.stalled)
-        error("status high during core reset");
+        error("status high while the logic is in core reset");
       if (s.crc_errors != 0 || s.link_downs != 0 || s.overflows != 0)
-        error("counter not zero during core reset");
+        error("counter not zero while the logic is in core reset");
     endfunction
 
     function void check_receive(link_sample_t s);
@@ -763,41 +825,21 @@ package fcu_model_pkg;
     function void check_transmit(link_sample_t s);
       bit tx_fire;
       bit bc_fire;
-      bit all_high;
-      bit all_low;
       expected_block_t taken;
 
       tx_fire = s.tx_valid && s.tx_ready;
       bc_fire = s.bc_valid && s.bc_ready;
 
       // blocks taken from the broadcast
-      stall_history.push_back(s.stalled);
-      if (stall_history.size() > 5)
-        void'(stall_history.pop_front());
       if (bc_fire) begin
         taken.data       = s.bc_data;
         taken.time_taken = now;
-        taken.tag        = enabled ? BLOCK_PENDING : BLOCK_FORBIDDEN;
+        taken.tag        = (enabled && !s.stalled) ? BLOCK_MANDATORY : BLOCK_FORBIDDEN;
         blocks.push_back(taken);
       end
-      // A block held when the stall begins may be sent or dropped. The
-      // offered one must still go.
+
       if (s.stalled && !previous.stalled)
-        foreach (blocks[i])
-          if (blocks[i].tag == BLOCK_MANDATORY && !(s.tx_valid && build_update(blocks[i].data) == s.tx_data))
-            blocks[i].tag = BLOCK_OPTIONAL;
-      foreach (blocks[i])
-        if (blocks[i].tag == BLOCK_PENDING && now - blocks[i].time_taken >= 2) begin
-          all_high = 1'b1;
-          all_low  = 1'b1;
-          foreach (stall_history[j]) begin
-            if (stall_history[j])
-              all_low = 1'b0;
-            else
-              all_high = 1'b0;
-          end
-          blocks[i].tag = all_low ? BLOCK_MANDATORY : all_high ? BLOCK_FORBIDDEN : BLOCK_OPTIONAL;
-        end
+        drop_held_blocks(s);
 
       // offered message holds
       if (!previous.reset && previous.tx_valid && !previous.tx_ready) begin
@@ -838,7 +880,7 @@ package fcu_model_pkg;
         error("bc_ready fell without a handshake");
       if (s.stalled && previous.stalled && !s.bc_ready)
         error("bc_ready low while stalled");
-      if (!enabled && now - release_time > 2 * OFFER_LATENCY && !s.bc_ready)
+      if (!enabled && now - release_time > 2 * OFFER_LATENCY && now - enable_time > 2 * OFFER_LATENCY && !s.bc_ready)
         error("bc_ready low on a disabled link");
       // a re-send request goes ahead of the held block and restarts the wait
       bc_low_cycles = (!s.bc_ready && s.tx_ready && !(tx_fire && s.tx_data[63:56] == TYPE_RESEND)) ? bc_low_cycles + 1 : 0;
@@ -850,8 +892,7 @@ package fcu_model_pkg;
     // re-send request has been owed for long enough to have reached the builder.
     function bit waiting();
       foreach (blocks[i])
-        if ((blocks[i].tag == BLOCK_MANDATORY || blocks[i].tag == BLOCK_PENDING)
-            && now - blocks[i].time_taken >= OFFER_LATENCY)
+        if (blocks[i].tag == BLOCK_MANDATORY && now - blocks[i].time_taken >= OFFER_LATENCY)
           return 1'b1;
       return resend_owed && now - first_owed_cause > LINK_UP_LATENCY;
     endfunction

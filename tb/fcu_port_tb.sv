@@ -19,6 +19,8 @@ module fcu_port_tb;
   localparam longint FAST_LANE_FS    = 800000;
   localparam longint TEST_PERIOD_FS  = 10000000;
   localparam real    WATCHDOG_PS     = 100.0e6;
+  localparam int     NEVER           = 1 << 30;
+  localparam int     LARGEST_BUFFER  = 16;
 
   string  test_name;
   int     seed;
@@ -144,10 +146,12 @@ module fcu_port_tb;
   int     error_count;
   bit     shift_active;
   bit     in_core_reset;
-  bit     release_request;
   bit     clear_request;
-  int     reset_cycles;
-  longint release_cycle;
+
+  // core reset as the logic sees it
+  int     fall_edges;
+  int     rise_edges;
+  bit     logic_reset;
 
   // far end
   bit     traffic_on [LINKS];
@@ -162,9 +166,14 @@ module fcu_port_tb;
   int     since_special [LINKS];
   int     slip_words [LINKS];
   bit     lane_in_reset [LANES];
-  int     release_index [LANES];
+  int     settle_edges [LANES];
+  int     live_index [LANES];
   int     driven_index [LANES];
   int     processed_index [LINKS];
+  bit     burst_on [LINKS];
+  int     burst_words [LANES];
+  real    burst_first_ps [LANES];
+  real    burst_last_ps [LANES];
 
   // core-side drive policy
   int     tx_ready_percent [LINKS];
@@ -187,6 +196,7 @@ module fcu_port_tb;
 
   // cell bus
   logic [319:0] cell_history [3];
+  logic [319:0] cell_expected [2];
   int     cell_latency_min;
   int     cell_latency_max;
   int     cells_checked;
@@ -342,11 +352,28 @@ module fcu_port_tb;
   // The model takes a slot once both lanes have driven it
   function automatic void process_slots(int link);
     int reached;
+    int index;
     reached = driven_index[2 * link] < driven_index[2 * link + 1] ? driven_index[2 * link] : driven_index[2 * link + 1];
     while (processed_index[link] < reached) begin
       processed_index[link]++;
-      model[link].receive_slot(transmitter[link].slot_at(processed_index[link]));
+      index = processed_index[link];
+      model[link].receive_slot(transmitter[link].slot_at(index),
+                               index >= live_index[2 * link] && index >= live_index[2 * link + 1]);
     end
+  endfunction
+
+  // First slot that both lanes of the link deliver after their release
+  // windows, counted from now
+  function automatic int first_live_slot(int link);
+    int first;
+    int lane;
+    first = transmitter[link].next_index();
+    for (int side = 0; side < 2; side++) begin
+      lane = 2 * link + side;
+      if (settle_edges[lane] > 0 && transmitter[link].position[side] + settle_edges[lane] - 1 > first)
+        first = transmitter[link].position[side] + settle_edges[lane] - 1;
+    end
+    return first;
   endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_driver
@@ -364,13 +391,25 @@ module fcu_port_tb;
       end
       lane_valid[lane] <= valid;
       lane_data[lane]  <= valid ? word : rng.word();
-      if (index >= 0) begin
+      if (index >= 0)
         driven_index[lane] = index;
-        if (index == release_index[lane]) begin
-          lane_rst_n[lane] <= 1'b1;
-          release_index[lane] = -1;
-        end
+      if (burst_on[lane / 2] && valid) begin
+        if (burst_words[lane] == 0)
+          burst_first_ps[lane] = $realtime;
+        burst_last_ps[lane] = $realtime;
+        burst_words[lane]++;
       end
+
+      // The word driven now is sampled on the next edge, so the slot driven
+      // on the last edge of the window is the first live one.
+      if (lane_in_reset[lane] || in_core_reset) begin
+        settle_edges[lane] = LANE_RELEASE_CYCLES;
+        live_index[lane]   = NEVER;
+      end
+      else if (settle_edges[lane] > 0)
+        settle_edges[lane]--;
+      if (settle_edges[lane] == 0 && live_index[lane] == NEVER && index >= 0)
+        live_index[lane] = index;
       process_slots(lane / 2);
     end
   end
@@ -431,23 +470,16 @@ module fcu_port_tb;
       mask_hold[link]--;
   endfunction
 
-  // Two cycles from cell_in to cell_out, and cell_out[319] low in reset and
-  // in the two cycles after it
-  function automatic void check_cells();
+  // Two stages from cell_in to cell_out, each cleared while the logic is in
+  // reset, so cells that meet the reset are dropped
+  function automatic void check_cells(bit judge);
     int latency;
-    if (!core_rst_n) begin
+    if (!core_rst_n || logic_reset)
       output_seen = 1'b0;
-      if (reset_cycles > RESET_LATENCY && cell_out[319])
-        cell_fault("cell_out[319] high during core reset");
-    end
-    else if (cycle - release_cycle < 2) begin
-      if (cell_out[319])
-        cell_fault("cell_out[319] high in the two cycles after core reset");
-    end
-    else begin
-      if (cell_out[319] != cell_history[1][319])
-        cell_fault($sformatf("cell_out[319] %0d, cell_in[319] two cycles earlier %0d", cell_out[319], cell_history[1][319]));
-      else if (cell_out[319] && cell_out != cell_history[1])
+    if (judge) begin
+      if (cell_out[319] != cell_expected[1][319])
+        cell_fault($sformatf("cell_out[319] %0d, expected %0d", cell_out[319], cell_expected[1][319]));
+      else if (cell_out[319] && cell_out != cell_expected[1])
         cell_fault("cell_out differs from cell_in two cycles earlier");
       else if (cell_out[319])
         cells_checked++;
@@ -456,8 +488,6 @@ module fcu_port_tb;
       if (cell_out[319]) begin
         last_output = cell_out;
         output_seen = 1'b1;
-      end
-      if (cell_out[319]) begin
         latency = 0;
         for (int i = 2; i >= 0; i--)
           if (cell_out == cell_history[i])
@@ -470,9 +500,11 @@ module fcu_port_tb;
         end
       end
     end
-    cell_history[2] = cell_history[1];
-    cell_history[1] = cell_history[0];
-    cell_history[0] = cell_in;
+    cell_history[2]  = cell_history[1];
+    cell_history[1]  = cell_history[0];
+    cell_history[0]  = cell_in;
+    cell_expected[1] = logic_reset ? '0 : cell_expected[0];
+    cell_expected[0] = logic_reset ? '0 : cell_in;
   endfunction
 
   function automatic logic [319:0] random_cell(bit valid);
@@ -492,15 +524,10 @@ module fcu_port_tb;
     return random_update();
   endfunction
 
-  function automatic void choose_broadcast(bit first);
+  function automatic void choose_broadcast();
     int pick;
     if (bc_pending[0] || bc_pending[1])
       return;
-    if (first) begin
-      bc_value   = next_block();
-      bc_pending = '{1'b1, 1'b1};
-      return;
-    end
     if (!bc_on || !core_rst_n || !rng.chance(bc_percent))
       return;
     if (bc_joint || rng.chance(25)) begin
@@ -519,38 +546,50 @@ module fcu_port_tb;
     end
   endfunction
 
+  // Counts core edges from the last change of core_rst_n. Scan mode holds
+  // the synchronizer released.
+  function automatic void track_core_reset();
+    if (core_rst_n || scan_mode) begin
+      fall_edges = 0;
+      if (rise_edges <= RELEASE_LATENCY)
+        rise_edges++;
+      if (rise_edges > RELEASE_LATENCY)
+        logic_reset = 1'b0;
+    end
+    else begin
+      rise_edges = 0;
+      if (fall_edges < RESET_LATENCY)
+        fall_edges++;
+      if (fall_edges >= RESET_LATENCY)
+        logic_reset = 1'b1;
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     link_sample_t sample;
-    bit           first;
+    bit           judge;
 
+    // Power-on state is random until the reset has reached the logic, at
+    // the fourth edge at the latest.
     cycle++;
-    if (!core_rst_n)
-      reset_cycles++;
-    else
-      reset_cycles = 0;
-    if (!shift_active) begin
+    track_core_reset();
+    judge = !shift_active && cycle > 4;
+
+    if (judge)
       for (int link = 0; link < LINKS; link++) begin
         sample = take_sample(link);
         model[link].sample(sample);
         track_transfers(link, sample);
         last_sample[link] = sample;
       end
-      check_cells();
+    check_cells(judge);
+    if (judge)
       collect_errors();
-    end
-
-    // reset release and its first-cycle transfers
-    first = release_request;
-    if (release_request) begin
-      core_rst_n      <= 1'b1;
-      release_request  = 1'b0;
-      release_cycle    = cycle + 1;
-    end
 
     cfg_clear_counters <= clear_request;
     clear_request = 1'b0;
 
-    choose_broadcast(first);
+    choose_broadcast();
     bc_valid[0] <= bc_pending[0];
     bc_valid[1] <= bc_pending[1];
     bc_data     <= bc_value;
@@ -567,7 +606,9 @@ module fcu_port_tb;
         hpq_ready[link] <= rng.chance(hpq_ready_percent[link]);
     end
 
-    cell_in <= random_cell(first || rng.chance(cell_percent));
+    // Cells sampled on edges 2 to 5 after a release: the first three are
+    // dropped and the last is the first carried.
+    cell_in <= random_cell((rise_edges >= 1 && rise_edges <= RELEASE_LATENCY) || rng.chance(cell_percent));
     scan_in <= 4'(rng.below(16));
   end
 
@@ -665,60 +706,126 @@ module fcu_port_tb;
     collect_errors();
   endtask
 
+  task automatic between_lane_edges(int lane);
+    @(posedge lane_clk[lane]);
+    #((rng.range(1, int'(lane_period_fs[lane / 2] / 1000) - 1)) * 1.0);
+  endtask
+
+  // Offers a broadcast block in the first cycle in which bc_ready is high on
+  // both links after a core reset
+  task automatic offer_after_release();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!(bc_ready[0] && bc_ready[1]) && core_rst_n && waited <= RELEASE_LATENCY + 2 * OFFER_LATENCY);
+    if (!core_rst_n || bc_pending[0] || bc_pending[1])
+      return;
+    if (!(bc_ready[0] && bc_ready[1])) begin
+      fail("bc_ready still low after core reset");
+      return;
+    end
+    bc_value    = next_block();
+    bc_pending  = '{1'b1, 1'b1};
+    bc_valid[0] = 1'b1;
+    bc_valid[1] = 1'b1;
+    bc_data     = bc_value;
+  endtask
+
+  task automatic release_core();
+    between_edges();
+    core_rst_n    = 1'b1;
+    in_core_reset = 1'b0;
+    fork
+      offer_after_release();
+    join_none
+  endtask
+
+  // An alignment word in the first slot after the release window of the
+  // link's lanes, with a message in the next slot. When it can still be
+  // placed, another alignment word goes in the slot sampled on the last edge
+  // of reset of the lane released last. That lane drops it, so it must never
+  // be paired.
+  function automatic void send_first_words(int link);
+    int first;
+    int dropped;
+    if (transmitter[link].busy())
+      fail($sformatf("bench: link %0d line busy at a reset release", link));
+    first   = first_live_slot(link);
+    dropped = first - (LANE_RELEASE_CYCLES + 1 - RELEASE_LATENCY);
+    if (dropped >= transmitter[link].next_index()) begin
+      transmitter[link].push_idle(dropped - transmitter[link].next_index());
+      transmitter[link].push_align();
+    end
+    transmitter[link].push_idle(first - transmitter[link].next_index() - transmitter[link].requests.size());
+    transmitter[link].push_align();
+    transmitter[link].push_message(build_update(random_update()));
+  endfunction
+
   task automatic core_reset_pulse(int hold_cycles, logic [1:0] enable);
+    bit traffic [LINKS];
     between_edges();
     core_rst_n    = 1'b0;
     in_core_reset = 1'b1;
     for (int link = 0; link < LINKS; link++) begin
       model[link].core_reset();
-      bc_pending[link] = 1'b0;
-      mask_hold[link]  = 0;
+      bc_pending[link]         = 1'b0;
+      mask_hold[link]          = 0;
+      live_index[2 * link]     = NEVER;
+      live_index[2 * link + 1] = NEVER;
     end
+    traffic    = traffic_on;
+    traffic_on = '{1'b0, 1'b0};
     wait_cycles(hold_cycles);
     cfg_link_enable <= enable;
-    for (int link = 0; link < LINKS; link++)
+    for (int link = 0; link < LINKS; link++) begin
       model[link].enabled = enable[link];
-    release_request = 1'b1;
-    while (!core_rst_n)
-      @(posedge core_clk);
+      wait_quiet_line(link);
+    end
+
+    release_core();
     if (verbose)
       $display("%0d core reset released", cycle);
-    in_core_reset = 1'b0;
     for (int link = 0; link < LINKS; link++)
-      transmitter[link].hold_align = GUARD_SLOTS;
+      if (enable[link])
+        send_first_words(link);
+    traffic_on = traffic;
   endtask
 
-  // With first_word the alignment word and a message arrive on the lane in
-  // the first lane cycle after the release
+  // With first_word an alignment word that only the other lane can take is
+  // sent halfway through the reset, and the link is brought up by an
+  // alignment word in the first slot after the release window.
   task automatic lane_reset_pulse(int lane, int hold_slots, bit first_word);
     int link;
     bit traffic;
     link = lane / 2;
-    between_edges();
+    between_lane_edges(lane);
     lane_rst_n[lane]    = 1'b0;
     lane_in_reset[lane] = 1'b1;
-    model[link].link_down();
-    repeat (hold_slots)
+    live_index[lane]    = NEVER;
+    model[link].lane_reset();
+    repeat (hold_slots / 2)
       @(posedge lane_clk[lane]);
     if (first_word) begin
       traffic = traffic_on[link];
       traffic_on[link] = 1'b0;
       wait_quiet_line(link);
-      release_index[lane] = transmitter[link].next_index();
       transmitter[link].push_align();
       transmitter[link].push_message(build_update(random_update()));
-      while (!lane_rst_n[lane])
-        @(posedge core_clk);
-      if (verbose)
-        $display("%0d lane %0d released with the alignment word of slot %0d", cycle, lane, driven_index[lane]);
+    end
+    repeat (hold_slots - hold_slots / 2)
+      @(posedge lane_clk[lane]);
+    if (first_word)
+      wait_quiet_line(link);
+
+    between_lane_edges(lane);
+    lane_rst_n[lane]    = 1'b1;
+    lane_in_reset[lane] = 1'b0;
+    if (first_word) begin
+      send_first_words(link);
       traffic_on[link] = traffic;
     end
-    else begin
-      @(posedge lane_clk[lane]);
-      lane_rst_n[lane] <= 1'b1;
-      @(posedge lane_clk[lane]);
-    end
-    lane_in_reset[lane] = 1'b0;
     transmitter[link].hold_align = GUARD_SLOTS;
   endtask
 
@@ -770,7 +877,8 @@ module fcu_port_tb;
     wait_cycles(8000);
     settle();
 
-    event_queue_rules();
+    event_queue_rules(0);
+    event_queue_rules(1);
 
     set_traffic(0, 0, 20);
     set_traffic(1, 0, 20);
@@ -783,38 +891,66 @@ module fcu_port_tb;
 
   // Event queue with hpq_ready held low: suppression, replacement and the
   // link-up that waits for room
-  task automatic event_queue_rules();
-    set_traffic(1, 10, 40);
+  task automatic event_queue_rules(int link);
+    int delivered;
+    set_traffic(1 - link, 10, 40);
     resend_percent = 0;
-    hpq_manual[0] = 1'b1;
+    hpq_manual[link] = 1'b1;
     wait_cycles(10);
 
-    send_message(0, build_resend());
+    send_message(link, build_resend());
     wait_cycles(60);
-    send_message(0, build_resend());
+    send_message(link, build_resend());
     wait_cycles(60);
-    send_message(0, corrupt(build_update(random_update()), 20));
+    send_message(link, corrupt(build_update(random_update()), 20));
     wait_cycles(60);
 
-    lane_reset_pulse(0, 50, 1'b0);
-    bring_up(0, 1'b0, 1'b0);
+    lane_reset_pulse(2 * link, 50, 1'b0);
+    bring_up(link, 1'b0, 1'b0);
     wait_cycles(150);
-    if (sts_link_up[0])
-      fail("link 0 reported up while its up event has no room");
+    if (sts_link_up[link])
+      fail($sformatf("link %0d reported up while its up event has no room", link));
 
-    hpq_pulse[0] = 1'b1;
-    while (hpq_pulse[0])
+    // messages handled while the up event waits
+    delivered = model[link].delivered;
+    for (int i = 0; i < 3; i++)
+      send_message(link, build_update(random_update()));
+    send_message(link, corrupt(build_update(random_update()), 30));
+    send_message(link, build_resend());
+    wait_cycles(60);
+    if (model[link].delivered != delivered + 3)
+      fail($sformatf("link %0d delivered %0d of 3 updates while its up event waits", link,
+                     model[link].delivered - delivered));
+    if (sts_link_up[link])
+      fail($sformatf("link %0d reported up while its up event has no room", link));
+
+    hpq_pulse[link] = 1'b1;
+    while (hpq_pulse[link])
       @(posedge core_clk);
-    wait_link_up(0);
+    wait_link_up(link);
     wait_cycles(60);
-    send_message(0, build_resend());
+    send_message(link, build_resend());
     wait_cycles(60);
 
-    lane_reset_pulse(1, 50, 1'b0);
-    bring_up(0, 1'b0, 1'b0);
+    // The re-send above is covered by the queued link-up. It stays dropped
+    // when a link-down replaces that link-up and room appears later.
+    lane_reset_pulse(2 * link + 1, 50, 1'b0);
+    hpq_pulse[link] = 1'b1;
+    while (hpq_pulse[link])
+      @(posedge core_clk);
+    wait_cycles(60);
+    bring_up(link, 1'b0);
+
+    // down again before the up event is queued, which posts and counts nothing
+    lane_reset_pulse(2 * link + 1, 50, 1'b0);
+    bring_up(link, 1'b0, 1'b0);
+    wait_cycles(100);
+    lane_reset_pulse(2 * link, 40, 1'b1);
     wait_cycles(150);
-    hpq_manual[0] = 1'b0;
-    wait_link_up(0);
+    if (sts_link_up[link])
+      fail($sformatf("link %0d reported up while its up event has no room", link));
+    hpq_manual[link] = 1'b0;
+    wait_link_up(link);
     settle();
   endtask
 
@@ -993,26 +1129,49 @@ module fcu_port_tb;
 
     set_traffic(0, 2, 20);
     buffer_overflow(1);
+    set_traffic(1, 2, 20);
+    buffer_overflow(0);
   endtask
 
   // Lane words faster than the core can read them overflow the elastic
   // buffer. The far end repeats one update, so a lost word pairs the same
-  // halves and only the link-down shows.
+  // halves and only the link-down shows. Every lost word is counted. The
+  // core reads at most one word a cycle, and after the burst at most a full
+  // buffer and the words in the synchronizers, so the count has a floor.
+  // LARGEST_BUFFER is the deepest elastic buffer the specification allows.
   task automatic buffer_overflow(int link);
     logic [63:0] message;
+    int          lost;
+    int          floor;
     traffic_on[link] = 1'b0;
     wait_quiet_line(link);
     transmitter[link].hold_align = 1 << 20;
     model[link].expect_down();
     model[link].count(COUNT_OVERFLOW, 0, COUNTER_MAX);
-    lane_period_fs[link] = FAST_LANE_FS;
+    burst_words[2 * link]     = 0;
+    burst_words[2 * link + 1] = 0;
+    burst_on[link]            = 1'b1;
+    lane_period_fs[link]      = FAST_LANE_FS;
     message = build_update(random_update());
     repeat (400)
       transmitter[link].push_message(message);
     wait_quiet_line(link);
     wait_cycles(100);
+    burst_on[link]       = 1'b0;
     lane_period_fs[link] = NOMINAL_LANE_FS;
-    model[link].count(COUNT_OVERFLOW, 1, 0);
+
+    floor = 0;
+    for (int lane = 2 * link; lane <= 2 * link + 1; lane++) begin
+      lost = burst_words[lane] - int'((burst_last_ps[lane] - burst_first_ps[lane]) * 1000.0 / core_period_fs)
+           - LARGEST_BUFFER - 3;
+      if (lost > 0)
+        floor += lost;
+    end
+    if (floor == 0)
+      fail("bench: the overflow burst is too short to lose words");
+    model[link].count(COUNT_OVERFLOW, floor, 0);
+    if (verbose)
+      $display("%0d link %0d lost at least %0d words, counted %0d", cycle, link, floor, sts_overflows[link]);
     if (sts_link_up[link] || model[link].down_expected)
       fail($sformatf("link %0d not down after its elastic buffer overflowed", link));
     transmitter[link].hold_align = GUARD_SLOTS;
@@ -1020,8 +1179,41 @@ module fcu_port_tb;
     settle();
   endtask
 
+  // Link disabled in mid-traffic with a message offered and a block held.
+  // Both links are offered blocks until the held one fills the holder.
+  task automatic disable_rules(int link);
+    settle();
+    tx_ready_hold[link] = 1'b1;
+    bc_on      = 1'b1;
+    bc_percent = 100;
+    bc_joint   = 1'b1;
+    wait_cycles(30);
+    bc_on = 1'b0;
+    wait_cycles(5);
+    if (!tx_valid[link] || bc_ready[link])
+      fail($sformatf("bench: link %0d holds no block to drop", link));
+
+    @(posedge core_clk);
+    cfg_link_enable[link] <= 1'b0;
+    model[link].set_enable(1'b0);
+    wait_cycles(30);
+    bc_on    = 1'b1;
+    bc_joint = 1'b0;
+    wait_cycles(30);
+    bc_on = 1'b0;
+    tx_ready_hold[link] = 1'b0;
+    wait_cycles(4 * int'(cfg_token_interval));
+
+    @(posedge core_clk);
+    cfg_link_enable[link] <= 1'b1;
+    model[link].set_enable(1'b1);
+    bring_up(link, 1'b1);
+    settle();
+  endtask
+
   task automatic test_stall();
     int intervals [3];
+    int held;
     intervals = '{39, 57, 200};
     start_links(1'b1);
     foreach (intervals[i]) begin
@@ -1035,14 +1227,15 @@ module fcu_port_tb;
       bc_joint   = 1'b1;
       wait_cycles(20 * intervals[i]);
 
-      // link 1 held not ready across the stall threshold, link 0 keeps going
-      tx_ready_hold[1] = 1'b1;
+      // one link held not ready across the stall threshold, the other keeps going
+      held = (i + 1) % LINKS;
+      tx_ready_hold[held] = 1'b1;
       wait_cycles((STALL_INTERVALS + 2) * intervals[i] + 50);
-      if (!sts_stalled[1])
-        fail("link 1 not stalled");
+      if (!sts_stalled[held])
+        fail($sformatf("link %0d not stalled", held));
       bc_on = 1'b0;
       wait_cycles(20);
-      tx_ready_hold[1] = 1'b0;
+      tx_ready_hold[held] = 1'b0;
       wait_cycles(10);
       bc_on = 1'b1;
       wait_cycles(20 * intervals[i]);
@@ -1055,7 +1248,8 @@ module fcu_port_tb;
         if (model[link].shortest_gap != intervals[i])
           fail($sformatf("link %0d shortest gap %0d with interval %0d", link, model[link].shortest_gap, intervals[i]));
     end
-    settle();
+    disable_rules(0);
+    disable_rules(1);
   endtask
 
   task automatic test_spare();
@@ -1213,7 +1407,8 @@ module fcu_port_tb;
       lane_valid[lane]      = 1'b0;
       lane_data[lane]       = 32'd0;
       lane_in_reset[lane]   = 1'b1;
-      release_index[lane]   = -1;
+      settle_edges[lane]    = LANE_RELEASE_CYCLES;
+      live_index[lane]      = NEVER;
       driven_index[lane]    = -1000;
     end
 
@@ -1221,10 +1416,10 @@ module fcu_port_tb;
     error_count      = 0;
     shift_active     = 1'b0;
     in_core_reset    = 1'b1;
-    release_request  = 1'b0;
     clear_request    = 1'b0;
-    reset_cycles     = 0;
-    release_cycle    = 0;
+    fall_edges       = 0;
+    rise_edges       = 0;
+    logic_reset      = 1'b1;
     resend_percent   = 0;
     crc_percent      = 0;
     bad_type_percent = 0;
@@ -1244,6 +1439,7 @@ module fcu_port_tb;
     last_output      = '0;
     measure_from     = 0;
     cell_history     = '{default: '0};
+    cell_expected    = '{default: '0};
     for (int link = 0; link < LINKS; link++) begin
       traffic_on[link]      = 1'b0;
       auto_realign[link]    = 1'b0;
@@ -1252,6 +1448,7 @@ module fcu_port_tb;
       gap_left[link]        = 0;
       since_special[link]   = 0;
       slip_words[link]      = 0;
+      burst_on[link]        = 1'b0;
       processed_index[link] = -1000;
       mask_hold[link]       = 0;
       bc_pending[link]      = 1'b0;
@@ -1292,15 +1489,12 @@ module fcu_port_tb;
     // power-on reset, lanes first
     wait_cycles(10);
     for (int lane = 0; lane < LANES; lane++) begin
-      @(posedge lane_clk[lane]);
-      lane_rst_n[lane] <= 1'b1;
+      between_lane_edges(lane);
+      lane_rst_n[lane]    = 1'b1;
       lane_in_reset[lane] = 1'b0;
     end
     wait_cycles(2);
-    release_request = 1'b1;
-    while (!core_rst_n)
-      @(posedge core_clk);
-    in_core_reset = 1'b0;
+    release_core();
     transmitter[0].hold_align = GUARD_SLOTS;
     transmitter[1].hold_align = GUARD_SLOTS;
 

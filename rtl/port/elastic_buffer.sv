@@ -37,6 +37,7 @@ module elastic_buffer #(
   logic [PTR_BITS-1:0] rd_gray_sync;
   logic                full;
   logic                write;
+  logic                wr_running_q;
   logic                overflow_toggle_q;
 
   sync_bit u_rd_reset_sync (
@@ -74,6 +75,12 @@ module elastic_buffer #(
     end
   end
 
+  // Registered so that the core side synchronizes a flop and never the gate
+  // in front of it
+  always_ff @(posedge wr_clk) begin
+    wr_running_q <= wr_running;
+  end
+
   // A word that finds the buffer full is dropped. The toggle carries the
   // event to the core side, where each change counts once.
   always_ff @(posedge wr_clk) begin
@@ -86,7 +93,7 @@ module elastic_buffer #(
 
   // -- Read side -------------------------------------------------------------
 
-  logic                wr_out_of_reset;
+  logic                wr_accepting;
   logic [PTR_BITS-1:0] rd_bin_q;
   logic [PTR_BITS-1:0] rd_bin_next;
   logic [PTR_BITS-1:0] wr_gray_sync;
@@ -95,10 +102,10 @@ module elastic_buffer #(
   logic                valid_q;
   logic [WIDTH-1:0]    word_q;
 
-  sync_bit u_wr_reset_sync (
+  sync_bit u_wr_running_sync (
     .clk (rd_clk),
-    .d   (wr_rst_n),
-    .q   (wr_out_of_reset)
+    .d   (wr_running_q),
+    .q   (wr_accepting)
   );
 
   for (genvar b = 0; b < PTR_BITS; b++) begin : g_wr_gray_sync
@@ -109,7 +116,9 @@ module elastic_buffer #(
     );
   end
 
-  assign rd_running  = rd_rst_n & wr_out_of_reset;
+  // Running is reported only once the write side accepts words as well,
+  // because the link restarts its alignment search on it.
+  assign rd_running  = rd_rst_n & wr_accepting;
   assign empty       = (rd_gray_q == wr_gray_sync);
   assign read        = rd_running & ~empty;
   assign rd_bin_next = rd_bin_q + 1'b1;

@@ -38,7 +38,8 @@ module link_deskew (
   logic        take1;
   logic        overflow0;
   logic        overflow1;
-  logic        skew_q;
+  logic        expire;
+  logic        down_q;
   logic        flush;
 
   // -- Lane stores -----------------------------------------------------------
@@ -90,22 +91,49 @@ module link_deskew (
 
   // While searching, a lane drops every head that is not the alignment word
   // and keeps an alignment word until the other lane shows one too.
-  assign take0 = aligned_q ? pair : (head0_valid & (~head0_align | found));
-  assign take1 = aligned_q ? pair : (head1_valid & (~head1_align | found));
+  assign take0 = aligned_q ? pair : (head0_valid & (~head0_align | found | expire));
+  assign take1 = aligned_q ? pair : (head1_valid & (~head1_align | found | expire));
 
-  // A word that finds its store full is dropped at once. The flush follows
-  // one cycle later so that the pairing decision never feeds the stores'
-  // clear in the same cycle. Heads still pair correctly meanwhile because the
-  // lost word is at the tail.
+  // -- Lone alignment word ---------------------------------------------------
+
+  // An alignment word whose partner has not shown within 8 cycles is dropped.
+  // Its partner was flushed or lost, and pairing it with the next one would
+  // align the lanes a whole alignment period apart. 3 words of skew and the
+  // two crossings part the copies of one slot by at most 6 cycles.
+
+  logic       lone_align;
+  logic [2:0] wait_q;
+
+  assign lone_align = ~aligned_q & ((head0_valid & head0_align) ^ (head1_valid & head1_align));
+
+  // Taken straight from the count to keep it off the head path. A full count
+  // with no lone word left means both lanes show the alignment word, and
+  // both heads are taken anyway.
+  assign expire = &wait_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skew_q <= 1'b0;
+    if (!rst_n || flush || !lone_align || expire) begin
+      wait_q <= 3'd0;
     end else begin
-      skew_q <= overflow0 | overflow1;
+      wait_q <= wait_q + 3'd1;
     end
   end
 
-  assign flush = hold | skew_q;
+  // -- Down flush ------------------------------------------------------------
+
+  // Every cause of a down empties both stores. The flush follows one cycle
+  // later so that the pairing decision never feeds the stores' clear in the
+  // same cycle. A full store loses only its newest word, so the heads still
+  // pair correctly meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      down_q <= 1'b0;
+    end else begin
+      down_q <= overflow0 | overflow1 | resync | (aligned_q & one_align);
+    end
+  end
+
+  assign flush = hold | down_q;
 
   // -- Alignment state -------------------------------------------------------
 

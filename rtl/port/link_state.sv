@@ -61,9 +61,31 @@ module link_state
     end
   end
 
-  assign rise        = live_q & ~up_q;
-  assign fall        = up_q & ~live_q;
-  assign search_hold = ~enable | ~(&lane_running);
+  assign rise = live_q & ~up_q;
+  assign fall = up_q & ~live_q;
+
+  // -- Search hold -----------------------------------------------------------
+
+  // The hold outlasts the lanes' return by four cycles. The partner lane's
+  // copy of the last slot that the reset lane dropped may still be crossing
+  // then, and it must be flushed rather than paired. A longer hold would also
+  // flush the first slot after the release window.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+
+  logic       lanes_ready;
+  logic [2:0] settle_q;
+
+  assign lanes_ready = enable & (&lane_running);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !lanes_ready) begin
+      settle_q <= SETTLE_CYCLES;
+    end else if (settle_q != 3'd0) begin
+      settle_q <= settle_q - 3'd1;
+    end
+  end
+
+  assign search_hold = ~lanes_ready | (settle_q != 3'd0);
 
   // -- Received messages -----------------------------------------------------
 
