@@ -48,7 +48,8 @@ port-scan:      $(PORT)/2_5_scan.odb
 port-gpl:       $(PORT)/3_1_gpl.odb
 port-place:     $(PORT)/3_2_place.odb
 port-timing:    $(PORT)/reports/3_2_place_func.summary $(PORT)/reports/3_2_place_shift.summary
-port-views:     $(PORT)/views/fcu_port.lef $(PORT)/views/fcu_port_slow.lib $(PORT)/views/fcu_port_fast.lib
+port-views:     $(PORT)/views/fcu_port.lef $(PORT)/views/fcu_port_slow.lib $(PORT)/views/fcu_port_fast.lib \
+                $(PORT)/views/fcu_port_typical.lib
 
 # Synthesis
 # Only the netlist is taken from ORFS. The SDC is no prerequisite, because

@@ -239,11 +239,27 @@ message may go out at most once in 39 `core_clk` cycles. The interval register
 is clamped at 39. A transmit is stalled after 4 intervals (156 cycles at the
 least interval) without `tx_ready_L`.
 
-7.5 Partition outline
----------------------
+7.5 Partition size and outline
+------------------------------
 
-The partition outline is derived from the first synthesis at 54% starting
-utilization. Its figures are in the run record of that synthesis (section 9).
+The first synthesis was run at both allowed buffer depths (run record
+`fcu_port_place_eb16`). The planned 24,000 cells per partition is met at depth
+16, so `EB_DEPTH` is 16.
+
+=========  =================  ===================  ===============
+EB_DEPTH   Cells, synthesis   Area, synthesis      Cells, placed
+=========  =================  ===================  ===============
+8          20,282             2,716.4 um2          18,484
+16         25,184             3,399.1 um2          24,766
+=========  =================  ===================  ===============
+
+At the starting utilization of 54% the depth-16 area gives the core
+
+   3,399.1 um2 / 0.54 = 6,294.6 um2, about 79.3 um square
+
+which is rounded to 294 rows of 0.27 um and 1,469 sites of 0.054 um
+(79.326 by 79.380 um). A 1.08 um ring around the core makes the partition
+81.486 by 81.540 um.
 
 7.6 Spine height
 ----------------
@@ -263,9 +279,23 @@ quarter of the tracks for the spine logic and the SRAM pins.
 7.7 Die outline
 ---------------
 
-With four partitions of width W and three 12 um channels in a row, and two
-partition rows of height W around a 70 um spine, the die is about
-4W + 36 um wide and 2W + 70 um high, plus the east column of the cell bus.
+With four partitions of width W = 81.486 um in a row, three 10.8 um channels,
+a 4.32 um west margin for the cell bus port buffers and the 11.88 um east
+column for the cell bus turn, and two partition rows of height 81.54 um
+around the 70.2 um spine with 5.4 um edge margins, the die is
+
+   width  = 4.320 + 3 x (81.486 + 10.800) + 81.486 + 11.880 = 374.544 um
+   height = 2 x 5.400 + 2 x 81.540 + 70.200 = 244.080 um
+
+Each value is a whole number of sites or rows (run record
+`fcu_top_place_units`).
+
+7.7.1 Planned size against measured
+-----------------------------------
+
+The top's own logic was planned at 17,000 cells and placed at 29,659 in the
+first run. The partition was planned at 24,000 and placed at 24,766. The unit
+as placed is therefore about 227,800 cells against the planned 209,000.
 
 7.8 Static IR drop
 ------------------

@@ -39,8 +39,7 @@ step port_views make port-views THREADS=8
 
 # Top synthesis against the partition's views, and its early sign-off
 step top_synth make top-synth TOP_THREADS=8
-step top_early signoff run signoff/fcu_top.toml --early build/fcu_top/1_synth.v \
-     --out build/ci/fcu_top_early
+step top_early make top-early
 
 wait $port_job
 wait $top_job

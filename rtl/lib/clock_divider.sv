@@ -18,6 +18,11 @@ module clock_divider (
       divided_q <= 1'b1;
   end
 
-  assign clk_divided = divided_q;
+  // The generated clock is defined on this buffer's output, because the
+  // clock tree builder fails on a clock created on the flop's own output.
+  BUFx4_ASAP7_75t_R u_clock_buffer (
+    .A (divided_q),
+    .Y (clk_divided)
+  );
 
 endmodule

@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------------
+# rules.mk  fcu_top synthesis, floorplan, placement and timing
+# ----------------------------------------------------------------------------
+
+TOP         := build/fcu_top
+TOP_ORFS    := $(TOP)/orfs
+TOP_SYNTH   := $(TOP_ORFS)/results/asap7/fcu_top/base
+TOP_THREADS ?= 4
+TOP_VT      ?= LVT RVT
+PORT_VIEWS  ?= build/fcu_port/views
+TOP_RTL     := $(if $(wildcard designs/fcu_top.json),$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/fcu_top.json"))["files"] if "/port/" not in f))'),$(wildcard rtl/fcu_pkg.sv rtl/lib/*.sv rtl/top/*.sv))
+TOP_TCL     := $(wildcard flow/common/*.tcl) flow/fcu_top/settings.tcl flow/fcu_top/views.tcl
+TOP_IDEAL   := $(TOP)/ideal_views
+TOP_VIEWS   := $(TOP_IDEAL)/fcu_port.lef $(TOP_IDEAL)/fcu_port_slow.lib $(TOP_IDEAL)/fcu_port_fast.lib
+
+# The platform's own list is overwritten from here, with DFFHQx4 added.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ENV     := FLOW_HOME=$(FLOW_HOME) FCU_VT="$(TOP_VT)" FCU_THREADS=$(TOP_THREADS) \
+               TOP_BUILD=$(TOP) PORT_VIEWS=$(TOP_IDEAL)
+TOP_OPENROAD := openroad -no_init -exit -threads $(TOP_THREADS)
+
+# openroad stage: script, log name
+define top_stage
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_ENV) $(TOP_OPENROAD) flow/fcu_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
+endef
+
+.PHONY: top-synth top-floorplan top-place top-timing top-early top-image top-clean
+
+top-synth:     $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_5_pdn.odb
+top-place:     $(TOP)/3_2_detail.odb
+top-timing:    $(TOP)/reports/timing_place.rpt
+
+# ============================================================================
+# Partition views before the clock tree
+# ============================================================================
+
+# A partition view written before its own clock tree carries the unbuffered
+# clock net as a clock-tree path of about 2 ns, which the timer adds at every
+# partition pin even with ideal clocks. The stages up to placement read a
+# copy without those arcs, and sign-off reads the views as written.
+$(TOP_IDEAL)/fcu_port_%.lib: $(PORT_VIEWS)/fcu_port_%.lib flow/fcu_top/ideal_views.tcl
+	@mkdir -p $(TOP_IDEAL)
+	tclsh flow/fcu_top/ideal_views.tcl $< $@
+
+$(TOP_IDEAL)/fcu_port.lef: $(PORT_VIEWS)/fcu_port.lef
+	@mkdir -p $(TOP_IDEAL)
+	cp $< $@
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The partition comes in as its Liberty cell, so its RTL is left out. Only
+# the netlist is taken from ORFS.
+$(TOP_SYNTH)/1_2_yosys.v: $(TOP_RTL) flow/fcu_top/config.mk $(TOP_VIEWS)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/fcu_top/config.mk \
+	    WORK_HOME=$(CURDIR)/$(TOP_ORFS) THREADS=$(TOP_THREADS) TOP_VT="$(TOP_VT)" \
+	    PROJECT=$(CURDIR) TOP_RTL="$(abspath $(TOP_RTL))" PORT_VIEWS=$(abspath $(TOP_IDEAL)) \
+	    DONT_USE_CELLS="$(TOP_DONT_USE)" $(CURDIR)/$@
+
+$(TOP)/1_synth.v: $(TOP_SYNTH)/1_2_yosys.v
+	@mkdir -p $(TOP)/reports
+	cp $< $@
+	cp $(TOP_ORFS)/reports/asap7/fcu_top/base/synth_stat.txt $(TOP)/reports/1_synth_stat.txt
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v flow/fcu_top/floorplan.tcl $(TOP_TCL) constraints/fcu_top_func.sdc
+	$(call top_stage,floorplan,2_1_floorplan)
+
+$(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb flow/fcu_top/macros.tcl
+	$(call top_stage,macros,2_2_macros)
+
+$(TOP)/2_3_pins.odb: $(TOP)/2_2_macros.odb flow/fcu_top/pins.tcl
+	$(call top_stage,pins,2_3_pins)
+
+$(TOP)/2_4_taps.odb: $(TOP)/2_3_pins.odb flow/fcu_top/taps.tcl
+	$(call top_stage,taps,2_4_taps)
+
+$(TOP)/2_5_pdn.odb: $(TOP)/2_4_taps.odb flow/fcu_top/pdn.tcl
+	$(call top_stage,pdn,2_5_pdn)
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+$(TOP)/2_6_scan.odb: $(TOP)/2_5_pdn.odb flow/fcu_top/scan.tcl
+	$(call top_stage,scan,2_6_scan)
+
+$(TOP)/3_1_global.odb: $(TOP)/2_6_scan.odb flow/fcu_top/global_place.tcl constraints/fcu_top_func.sdc
+	$(call top_stage,global_place,3_1_global)
+
+$(TOP)/3_2_detail.odb: $(TOP)/3_1_global.odb flow/fcu_top/detail_place.tcl
+	$(call top_stage,detail_place,3_2_detail)
+
+$(TOP)/reports/timing_place.rpt: $(TOP)/3_2_detail.odb flow/fcu_top/timing.tcl constraints/fcu_top_func.sdc
+	$(call top_stage,timing,timing_place)
+
+# ============================================================================
+# Sign-off's early checks and the picture
+# ============================================================================
+
+top-early: $(TOP)/1_synth.v
+	signoff run signoff/fcu_top.toml --early $< -D port_views=$(PORT_VIEWS)
+
+top-image: $(TOP)/3_2_detail.odb
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=3_2_detail.odb \
+	    IMAGE_FILE=runs/fcu_top_place_units.png \
+	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/image.tcl
+
+top-clean:
+	rm -rf $(TOP)/*.odb $(TOP)/*.v $(TOP)/logs $(TOP)/reports $(TOP_IDEAL)

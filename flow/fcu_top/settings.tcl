@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  fcu_top floorplan, macro, pin and grid settings
+# ----------------------------------------------------------------------------
+
+set design     fcu_top
+set build      $::env(TOP_BUILD)
+set port_views $::env(PORT_VIEWS)
+set func_sdc   constraints/fcu_top_func.sdc
+set shift_sdc  constraints/fcu_top_shift.sdc
+set corners    {slow fast}
+
+# Ports and pins with no port delay or clocked path in mode func: the
+# asynchronous resets and the partitions' reset pins, which set_max_delay
+# bounds, the forwarded clock and the clock of mode shift.
+set exempt_ports {core_rst_n cfg_rst_n rx_lane_rst_n_* u_port_*/core_rst_n u_port_*/rx_lane_rst_n_*
+                  cfg_clk_out test_clk}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Distances in um. Each is a whole number of sites (0.054 um) across or of
+# rows (0.27 um) up, so that partitions and SRAMs land on the row grid.
+set site_width    0.054
+set row_height    0.270
+set core_margin   1.080
+set edge_margin   5.400
+set west_margin   4.320
+set channel       10.800
+set column        11.880
+set spine_height  70.200
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set port_master   fcu_port
+set bank_master   fakeram7_256x32
+set state_master  fakeram7_128x64
+set local_pattern *local*
+set merge_pattern *merge*
+
+# The SRAMs face each other in pairs across a logic channel that holds both
+# arbiters and the hold buffers of their pins. Pairs stand back to back,
+# west to east, with the local and merge state nearest the depth report and
+# register ports. A number is a reach bank.
+set sram_pairs    {{local merge} {0 1} {2 3} {4 5} {6 7}}
+set pin_channel   12.096
+set back_gap      6.048
+set macro_halo    1.080
+
+# Macro pin layers to put on the top's tracks, most important first: the
+# partitions' lane edge, then the two layers of the cell bus.
+set track_layers  {M5 M4 M6}
+
+# Spine units by colour in the layout picture: crossbar stage 1 green,
+# banks with their arbiters yellow, sweep, merge and broadcast cyan, local
+# state magenta, register port red
+set image_units {
+    {g_ingress*}
+    {g_bank*}
+    {u_sweep.* u_merge.* u_broadcast.* u_link_events.*}
+    {u_local_state.*}
+    {u_reg_file.* u_axil_slave.*}
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set edge_layers   {M5}
+set side_layers   {M4 M6}
+
+# ============================================================================
+# Routing and supply
+# ============================================================================
+
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set supply_nets   {VDD VSS}
+set tap_distance  25
+set place_density 0.60

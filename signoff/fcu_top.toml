@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# fcu_top.toml  sign-off configuration of the top
+# ----------------------------------------------------------------------------
+
+include = "signoff/fcu_top.limits.toml"
+design  = "designs/fcu_top.json"
+
+# The partition's views are read from here. Point it elsewhere with
+# -D port_views=DIR to judge the top against another build of fcu_port.
+[vars]
+port_views = "build/fcu_port/views"
+
+[files]
+synth = "build/fcu_top/1_synth.v"
+odb   = "build/fcu_top/6_final.odb"
+gds   = "build/fcu_top/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fcu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fcu_top_shift.sdc"]
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# The interrupt is a register-port output and keeps that port's budget.
+[[timing.port]]
+name      = "cfg_irq"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+# Scan ports carry no data in mode func.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# In mode shift the tester drives and samples every port on test_clk.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "fcu_port"
+lef  = "$port_views/fcu_port.lef"
+gds  = "build/fcu_port/6_final.gds"
+
+[macro.lib]
+slow    = "$port_views/fcu_port_slow.lib"
+typical = "$port_views/fcu_port_typical.lib"
+fast    = "$port_views/fcu_port_fast.lib"
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["model/sram/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["model/sram/fakeram7_128x64.sv"]
+
+# ============================================================================
+# Inserted logic
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flops are swapped for scan flops and chained after synthesis"
+
+# ============================================================================
+# Mutants
+# ============================================================================
+
+# The partition has its own testbench, whose mutant run covers these modules
+# at the partition's bars. At the top they are simulated as written, so that
+# the top's draw falls on the top's own logic.
+[[mutants.keep]]
+module = "fcu_port"
+reason = "partition, judged by its own testbench and mutant run"
+
+[[mutants.keep]]
+module = "lane_rx"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "elastic_buffer"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "deskew_store"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "link_deskew"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "crc16_check"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "link_state"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "update_queue"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "event_queue"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "token_bucket"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "msg_builder"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "cell_stage"
+reason = "partition unit, judged by the partition's mutant run"
+
+[[mutants.keep]]
+module = "sync_bit"
+reason = "used only inside the partition, judged by the partition's mutant run"
