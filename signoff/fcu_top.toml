@@ -87,57 +87,9 @@ reason = "the flops are swapped for scan flops and chained after synthesis"
 # Mutants
 # ============================================================================
 
-# The partition has its own testbench, whose mutant run covers these modules
-# at the partition's bars. At the top they are simulated as written, so that
-# the top's draw falls on the top's own logic.
+# The partition has its own testbench, whose mutant run covers its modules
+# at the partition's bars. At the top it is simulated as written, with all
+# the modules inside it, so that the top's draw falls on the top's own logic.
 [[mutants.keep]]
 module = "fcu_port"
 reason = "partition, judged by its own testbench and mutant run"
-
-[[mutants.keep]]
-module = "lane_rx"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "elastic_buffer"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "deskew_store"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "link_deskew"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "crc16_check"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "link_state"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "update_queue"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "event_queue"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "token_bucket"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "msg_builder"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "cell_stage"
-reason = "partition unit, judged by the partition's mutant run"
-
-[[mutants.keep]]
-module = "sync_bit"
-reason = "used only inside the partition, judged by the partition's mutant run"

@@ -1,0 +1,30 @@
+.. ============================================================================
+.. runs.rst  table of implementation runs
+.. ============================================================================
+
+=====================
+Cringle-FCU run table
+=====================
+
+1 Runs
+======
+
+Every run that decided something is listed below, with its own record in this
+folder. Timing is setup at the slow corner (SS, 0.63 V, 100 C) with the 5%
+derate and the setup uncertainty of each clock. Hold, overflow and DRC are
+given only once the stage that measures them has run.
+
+=====================  ==========  ============  ========  ========  ======  ========  =====  ===================
+Run                    Level       Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area
+=====================  ==========  ============  ========  ========  ======  ========  =====  ===================
+fcu_port_place_eb16    fcu_port    detailed      +42.8     0         n/a     n/a       n/a    3,332 um2 cells,
+                                   placement     core_clk                                      core 6,297 um2
+fcu_top_place_units    fcu_top     detailed      +10.1     0         n/a     n/a       n/a    4,444 um2 cells,
+                                   placement     core_clk                                      core 90,087 um2
+=====================  ==========  ============  ========  ========  ======  ========  =====  ===================
+
+Both runs use ideal clocks and wire estimates from the placement. The
+partition's first placement at depth 8 (-151.9 ps before the message builders
+moved to the spine band) and the top's first placement with the partition's
+pre-tree views (-1,911.7 ps from a 2.1 ns clock arc in the views) are recorded
+in the sections on problems of the two run records.
