@@ -58,6 +58,17 @@ package fcu_top_scoreboard_pkg;
       return count;
     endfunction
 
+    // Merge-state word once the tables have settled, when the result and
+    // its sent copy both equal the merge of the current tables
+    function logic [63:0] settled_merge_word(int block);
+      logic [31:0] result;
+      logic [63:0] word;
+      result = model.merge(block);
+      for (int group = 0; group < GROUPS; group++)
+        word[4*group +: 4] = {result[2*group +: 2], result[2*group +: 2]};
+      return word;
+    endfunction
+
     // Good CRC on a type that is neither update nor re-send request, which
     // the receiver counts as a CRC error
     static function logic [63:0] bad_type(logic [63:0] message);

@@ -18,6 +18,7 @@ module fcu_top_tb;
   localparam int        THRESHOLD_LOW       = 1000;
   localparam int        DEPTH_HIGH          = 2000;
   localparam int        ERROR_LIMIT         = 20;
+  localparam int        BURST               = 6;
 
   localparam int        AXI_TIMEOUT         = 2000;
   localparam int        TX_QUIET            = 400;
@@ -313,6 +314,7 @@ module fcu_top_tb;
   int                   nb_since          [LINKS]           = '{default: '0};
   int                   nb_gap            [LINKS]           = '{default: '0};
   int                   nb_corrupt        [LINKS]           = '{default: '0};
+  int                   nb_burst          [LINKS]           = '{default: '0};
   int                   nb_sent           [LINKS]           = '{default: '0};
   int                   nb_requests_in    [LINKS]           = '{default: '0};
   int unsigned          nb_last_send                        = 0;
@@ -405,6 +407,10 @@ module fcu_top_tb;
     end
     nb_since[link] = 0;
     nb_gap[link] = MESSAGE_GAP + (nb_after_align[link] ? 0 : $urandom_range(7));
+    if (nb_burst[link] > 0) begin
+      nb_burst[link]--;
+      nb_gap[link] = 1;
+    end
     nb_sent[link]++;
     nb_last_send = cycle;
     return {1'b1, message};
@@ -1327,6 +1333,18 @@ module fcu_top_tb;
     end
   endtask
 
+  // Merge-state words of settled tables
+  task automatic check_merge_words(int first, int step, int last, string what);
+    bit [63:0]   word;
+    logic [63:0] expected;
+    for (int block = first; block <= last; block += step) begin
+      mem_read(MEMORY_MERGE, block, word, expected);
+      expected = scoreboard.settled_merge_word(block);
+      if (word !== expected)
+        fail($sformatf("%s: merge state word %0d reads %016h, expected %016h", what, block, word, expected));
+    end
+  endtask
+
   // ==========================================================================
   // Link bring-up
   // ==========================================================================
@@ -1403,8 +1421,9 @@ module fcu_top_tb;
     bit [1:0]    response;
     bit [63:0]   word;
     logic [63:0] expected;
-    bit [63:0]   written;
-    int          address;
+    bit [63:0]   written  [2];
+    int          address  [2];
+    int          words;
 
     reset_all();
 
@@ -1419,13 +1438,19 @@ module fcu_top_tb;
     // Every register with three patterns, read-only ones included. MEM_CTRL
     // gets values of its defined fields only, since each write starts an
     // access: a memory above 9, a merge-state read and a local-state read.
-    // The reach banks are not initialised, so none is read here.
+    // The reach banks are not initialised, so none is read here. Each
+    // register gets its own variant of the pattern, and all are read again
+    // after the last write, so that a write landing in another register shows.
     foreach (patterns[pattern]) begin
       foreach (mapped[index]) begin
-        data = mapped[index] == REG_MEM_CTRL ? control[pattern] : patterns[pattern];
+        data = patterns[pattern] ^ {4{8'(37 * index)}};
+        if (mapped[index] == REG_MEM_CTRL)
+          data = control[pattern];
         reg_write(mapped[index], data);
         reg_check(mapped[index], $sformatf("after writing %08h", data));
       end
+      foreach (mapped[index])
+        reg_check(mapped[index], "after writing every register");
       reg_write(REG_COUNTERS + 12'h01C, patterns[pattern]);
       reg_check(REG_COUNTERS + 12'h01C, "LINK_COUNTERS_7 after a write");
       if (cfg_irq)
@@ -1451,18 +1476,26 @@ module fcu_top_tb;
     reg_write(REG_DOWNSTREAM, 32'h0);
 
     // Every memory, with the sweep stopped so that the merge state keeps
-    // what is written. A local-state write keeps the flags.
+    // what is written. A local-state write keeps the flags. Two words are
+    // written before either is read back.
     reg_write(REG_CTRL, 32'h0);
     core_wait(40);
     for (int memory = 0; memory < 10; memory++) begin
-      address = $urandom_range(memory < BANKS ? 255 : BLOCKS - 1);
-      written = {$urandom, $urandom};
-      mem_write(memory, address, written);
-      mem_read(memory, address, word, expected);
-      if (word !== expected)
-        fail($sformatf("memory %0d word %0d reads %016h after writing %016h, expected %016h",
-                       memory, address, word, written, expected));
-      mem_write(memory, address, 64'h0);
+      words = memory < BANKS ? 256 : BLOCKS;
+      address[0] = $urandom_range(words - 1);
+      address[1] = (address[0] + 1 + $urandom_range(words - 2)) % words;
+      foreach (address[index]) begin
+        written[index] = {$urandom, $urandom};
+        mem_write(memory, address[index], written[index]);
+      end
+      foreach (address[index]) begin
+        mem_read(memory, address[index], word, expected);
+        if (word !== expected)
+          fail($sformatf("memory %0d word %0d reads %016h after writing %016h, expected %016h",
+                         memory, address[index], word, written[index], expected));
+      end
+      foreach (address[index])
+        mem_write(memory, address[index], 64'h0);
     end
     for (int memory = 10; memory < 16; memory++) begin
       mem_write(memory, 3, 64'h0);
@@ -1678,6 +1711,40 @@ module fcu_top_tb;
   endtask
 
   // ==========================================================================
+  // Bursts to bank 0
+  // ==========================================================================
+  // The state with the link's own group changed to 00, 10 or 11, the values
+  // that the merge tells apart
+  function automatic bit [31:0] next_group_state(int link, bit [31:0] state);
+    bit [1:0] values [3] = '{2'b00, 2'b10, 2'b11};
+    bit [1:0] value;
+    do
+      value = values[$urandom_range(2)];
+    while (value == state[2*link +: 2]);
+    state[2*link +: 2] = value;
+    return state;
+  endfunction
+
+  // Gives the link's group a new value in BURST random blocks and sends the
+  // updates in back-to-back slots, every other one to bank 0. Started on
+  // every link at once, the bursts keep the crossbar heads waiting for bank
+  // 0 with an update for another bank right behind them.
+  function automatic void burst_bank0(int link);
+    int blocks [$];
+    int block;
+    for (int entry = 0; entry < 16; entry++)
+      blocks.push_back(entry);
+    blocks.shuffle();
+    for (int index = 0; index < BURST; index++) begin
+      block = index % 2 == 0 ? blocks[index] : 16 * $urandom_range(1, BANKS - 1) + blocks[index];
+      nb_change(link, block, next_group_state(link, scoreboard.neighbour_table[link][block]));
+    end
+    nb_burst[link] = BURST - 1;
+    nb_gap[link] = 1;
+    nb_since[link] = 1;
+  endfunction
+
+  // ==========================================================================
   // Run: link-up
   // ==========================================================================
   task automatic run_linkup();
@@ -1688,6 +1755,12 @@ module fcu_top_tb;
     nb_fill_tables();
     reset_all();
     configure(16'hFFFF, 16'hFFFF);
+
+    // In bank 0 each link reaches only the group of its own number, so that
+    // every update there shows in the merge.
+    for (int link = 0; link < LINKS; link++)
+      for (int block = 0; block < 16; block++)
+        scoreboard.set_neighbour(link, block, next_group_state(link, 32'h0));
 
     // A block whose update needs the spare bit. Link 1 sends it, and links 0
     // and 1 with local flags make it our own result as well.
@@ -1716,6 +1789,14 @@ module fcu_top_tb;
       nb_after_align[link] = 1'b1;
     start_neighbours(16'hFFFF);
 
+    // The top serves the 16 up events one zero pass apart. Each link sends
+    // its second message 8 slots after the first with a CRC error, so all
+    // but the first few links post its re-send event while their up event
+    // still waits at the top. The up event must not be lost.
+    fork
+      corrupt_second_messages(16'hFFFF);
+    join_none
+
     // First message after alignment
     poll_register(REG_LINK_MASK, 32'hFFFF, 600, "link-up");
     core_wait(40);
@@ -1724,11 +1805,45 @@ module fcu_top_tb;
 
     wait_converged(9000, "link-up");
     check_status("after link-up");
+    check_merge_words(3, 8, BLOCKS - 1, "after link-up");
     for (int link = 0; link < LINKS; link++)
       if (nb_requests_in[link] == 0)
         fail($sformatf("link %0d came up without sending a re-send request", link));
     if (spare_seen == 0)
       fail("no transmitted message used the spare bit");
+
+    // Back-to-back updates from every link to bank 0
+    for (int link = 0; link < LINKS; link++)
+      nb_after_align[link] = 1'b0;
+    for (int round = 1; round <= 2; round++) begin
+      for (int link = 0; link < LINKS; link++)
+        burst_bank0(link);
+      wait_converged(4000, $sformatf("burst %0d to bank 0", round));
+    end
+    check_status("after the bursts to bank 0");
+    check_merge_words(0, 1, 15, "after the bursts to bank 0");
+  endtask
+
+  task automatic corrupt_second_messages(bit [LINKS-1:0] links);
+    bit [LINKS-1:0] armed;
+    bit [LINKS-1:0] done;
+    armed = '0;
+    done = ~links;
+    while (done != '1) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (!armed[link] && nb_sent[link] == 1) begin
+          nb_corrupt[link] = 1;
+          nb_after_align[link] = 1'b0;
+          nb_gap[link] = 8;
+          armed[link] = 1'b1;
+        end
+        if (armed[link] && !done[link] && nb_corrupt[link] == 0) begin
+          nb_after_align[link] = 1'b1;
+          done[link] = 1'b1;
+        end
+      end
+      core_wait(1);
+    end
   endtask
 
   // ==========================================================================
@@ -1767,6 +1882,12 @@ module fcu_top_tb;
     nb_moved_align[5] = 1'b1;
     expect_downs[5]++;
     note("lane resets on links 3, 7, 10, 11 and 15, alignment word on one lane of link 5");
+
+    // The resets come while every link's burst to bank 0 still waits in
+    // the crossbar.
+    for (int link = 0; link < LINKS; link++)
+      burst_bank0(link);
+    core_wait(6);
     foreach (lane_rst_n[lane])
       if (reset_lanes[lane])
         lane_rst_n[lane] = 1'b0;
@@ -1936,6 +2057,7 @@ module fcu_top_tb;
     note($sformatf("link 5 stalled, interrupt %0d cycles after its message was offered", waited));
     reg_expect(REG_STALLED, 32'h0000_0020, "LINK_STALLED during the stall");
     reg_expect(REG_IRQ_STATUS, 32'h0000_0020, "IRQ_STATUS during the stall");
+    check_irq_across_cfg_reset();
 
     // Other links
     sent = tx_block_count[0];
@@ -1957,6 +2079,44 @@ module fcu_top_tb;
     traffic_changes = 1'b0;
     wait_converged(9000, "stall");
     check_status("after the stall");
+  endtask
+
+  // cfg_rst_n alone with the interrupt pending. The port logic is in reset
+  // from the third cfg_clk edge after the fall up to the fourth after the
+  // rise, and cfg_irq may not rise in that time. IRQ_STATUS keeps its bit,
+  // so cfg_irq is high again soon after.
+  task automatic check_irq_across_cfg_reset();
+    bit low_seen;
+    if (!cfg_irq)
+      fail("cfg_irq low with a stall interrupt enabled");
+    axi_paused = 1'b1;
+    while (!axi_idle)
+      core_wait(1);
+    cfg_drive_point();
+    cfg_rst_n = 1'b0;
+    window_faults = '0;
+    low_seen = 1'b0;
+    for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+      cfg_drive_point();
+      if (edge_count >= 3 && low_seen && cfg_irq)
+        fail($sformatf("cfg_irq rose %0d cfg_clk edges into the register port reset", edge_count));
+      low_seen |= edge_count >= 3 && !cfg_irq;
+    end
+    @(posedge cfg_clk_out);
+    #(drive_skew / 2.0);
+    cfg_rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      cfg_drive_point();
+      if (low_seen && cfg_irq)
+        fail($sformatf("cfg_irq rose %0d cfg_clk edges after cfg_rst_n rose, before the port left reset",
+                       edge_count));
+      low_seen |= !cfg_irq;
+    end
+    for (int edge_count = 5; edge_count <= 12 && !cfg_irq; edge_count++)
+      cfg_drive_point();
+    if (!cfg_irq)
+      fail("cfg_irq not high again after the register port reset");
+    axi_paused = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2005,6 +2165,17 @@ module fcu_top_tb;
     if (scoreboard.neighbour_view[0][block][2*group +: 2] != 2'b11)
       fail("route through link 9 not reported once link 9 is downstream");
     check_status("after downstream changes");
+
+    // Disabled, link 9 goes down and stays down, and its route is withdrawn.
+    config_write(REG_LINK_ENABLE, 32'h0000_FDFF);
+    scoreboard.model.link_down(9);
+    stream_member[9] = 1'b0;
+    expect_downs[9]++;
+    wait_converged(9000, "link 9 disabled");
+    if (scoreboard.neighbour_view[0][block][2*group +: 2] != 2'b00)
+      fail("route through link 9 still reported after link 9 was disabled");
+    check_status("after link 9 was disabled");
+    check_merge_words(block % 16, 16, BLOCKS - 1, "after link 9 was disabled");
   endtask
 
   // ==========================================================================

@@ -48,8 +48,8 @@ clocks and estimated wires.
 | sweep cycles | 256 or less | 256 | top testbench `sweep`, commit 414a0ff |
 | depth report to readable flag | 4 cycles or less | 4 | top testbench `depth`, commit 414a0ff |
 | SLVT share, each level | 35% or less | 0% at both levels | `scripts/slvt_share.tcl` on both placed runs |
-| line and branch coverage | 90% | partition 100% and 100%; top passes | `signoff --only coverage`, commit 414a0ff |
-| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20; top 27 of 30 and 15 of 20 | `signoff --only mutants`, commits 414a0ff and 0175859 |
+| line and branch coverage | 90% | partition 100% and 100%; top 97.9% and 96.3% | `signoff --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | `signoff --only mutants` on the partition (commit 414a0ff) and the top (this commit's testbench) |
 | four-state reset simulation | no unknown control output | passes on RTL and synthesized netlists | `scripts/reset_sim.sh` |
 | hold, clock trees, Gray bus report, IR drop, DRC, LVS | specification | not run | first layout pass |
 
