@@ -74,15 +74,35 @@ S1    two units confirm a lost route to each      serious   a configured downstr
 S2    lane 1 of a valid update can equal the      serious   the pattern's top byte is no message    bench:spare
       alignment word, so the link goes down                 type, and the sender sets bit 48 when
       again on every re-send                                lane 1 would equal the pattern
-S3    local flags power up random and software    serious   every local-state and merge-state       top:registers (random SRAM start)
+S3    local flags power up random and software    serious   every local-state and merge-state       top:core_reset (random SRAM start)
       cannot clear them                                     word written after core reset, ports
                                                             held until done
 S4    a re-send request lost to a CRC error       serious   a CRC error also posts a re-send        bench:errors, top:crc_error
       leaves the table empty                                event
 S5    the 3-word store overflows at 3 words of    serious   5-word store, skew error only on a      bench:skew (lane phases swept)
       skew when the pointer crossings differ                sixth word
-S6    a lane reset changes synchronous-reset      serious   two plain flops after each reset        four-state reset simulation,
-      inputs of running core logic mid-cycle                synchronizer                            not run
+S6    a lane reset changes synchronous-reset      serious   two plain flops after each reset        reset window checks of
+      inputs of running core logic mid-cycle                synchronizer                            bench:resets and top:core_reset,
+                                                                                                    four-state reset simulation
+====  ==========================================  ========  ======================================  ==================================
+
+1.3 Protocol check
+------------------
+
+The Murphi models of the link table protocol (Cringle-FCU link protocol
+check) found the cases below. Each held for the interface as first written.
+
+====  ==========================================  ========  ======================================  ==================================
+Item  Failing case                                Severity  Fix                                     Cover
+====  ==========================================  ========  ======================================  ==================================
+C1    a corrupted re-send request leaves the      serious   the S4 fix                              make model, top:crc_error,
+      requester's table stale                                                                       bench:errors
+C2    two units keep a withdrawn route alive      serious   the S1 fix                              make model, top:downstream
+C3    a receive side goes down and up before the  serious   `upd_ready_L` low while an event of     make model (partition variant),
+      top takes the down, so a re-sent update is            the link waits at the top               top:linkup, top:lane_reset
+      erased by the zero pass
+C4    an update taken in the cycle of the         serious   the link-up flushes the link's          make model (partition variant),
+      link-down is written after the zero pass              crossbar entries before its zero pass   top:linkup, top:lane_reset
 ====  ==========================================  ========  ======================================  ==================================
 
 2 Limits of the covers
@@ -91,3 +111,7 @@ S6    a lane reset changes synchronous-reset      serious   two plain flops afte
 RTL simulation has no wire delay, so S5 is covered by the lane phases and rates
 that the testbench sweeps, not by unequal pointer delays. The Gray bus bounds of
 the constraints and the per-bus report from flat timing cover the delays.
+
+The models hold C3 and C4 in the partition, while the design holds them at the
+top. The top's variant was not model-checked and rests on the testbench runs
+named above.

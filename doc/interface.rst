@@ -519,7 +519,7 @@ Reset               Result
                     the AXI ready signals are low, and `cell_out[319]` is low
 `cfg_rst_n`         the AXI slave returns to idle and drops an unfinished
                     transaction; the registers keep their values; AXI ready
-                    signals are low
+                    signals and `cfg_irq` are low
 ==================  ===========================================================
 
 A reset input reaches the logic only through its synchronizer, on both edges.

@@ -169,10 +169,18 @@ specification must state it.
 ====  =========================================================================
 No.   Decision
 ====  =========================================================================
-D1    `upd_valid_L` is held low while a link-down or link-up event of link L
-      is in the link's event queue. The mask bit alone does not keep an
+D1    Updates of link L are kept away from the bank while a link-down or
+      link-up event of link L waits. The mask bit alone does not keep an
       update away from the zero pass, because the bit stays set until the
-      top takes the link-down event (counterexamples C3 and C4).
+      top takes the link-down event (counterexamples C3 and C4). The models
+      hold the updates in the partition (`upd_valid_L` low). The design
+      holds them at the top instead: `upd_ready_L` is low from the cycle after
+      the top sees the link's `hpq_valid_L` until the zero pass ends, and the
+      link-up flushes the link's crossbar entries before its zero pass
+      (Cringle-FCU interface, sections 4.3 and 4.4). The top's variant was
+      not model-checked. It is covered by the top testbench runs `linkup` and
+      `lane_reset`, which send update bursts from all links around link
+      events.
 D2    A re-send event that finds the event queue full is dropped. This
       happens only when the queue holds two link-down events, and the
       link-up that must follow them marks every block.
@@ -292,16 +300,6 @@ keeps block 0 at zero. Depending on the order of the threads, the printed
 trace can also hold a core reset or a route change that does not change the
 outcome.
 
-Partition testbench case:
-
-1. Bring link 1 up, with `upd_ready_1` held high by the testbench.
-2. Hold `hpq_ready_1` low and assert `rx_lane_rst_n_2` for 8 cycles.
-3. Let link 1 align again and send two block updates in the slots right after
-   the alignment word.
-4. Expect `upd_valid_1` to stay low while the link-down or the link-up event
-   is queued, and to rise only after `hpq_ready_1` is raised and both events
-   are taken. The two updates then leave in their order of arrival.
-
 Top testbench case:
 
 1. Hold links 3 to 15 in lane reset, bring link 2 up and write block 5 on
@@ -326,7 +324,8 @@ zero pass, so a state from before the link-down is counted in the merge after
 the link-up. It stays there until the neighbour's re-sent block replaces it,
 and it can be broadcast in that time.
 
-Partition testbench case: an assertion that `upd_valid_L` is low in every
-cycle from the posting of a link-down event of link L until the handshake of
-the following link-up event on `hpq_*`. It runs in every test of the
-partition testbench, and the case of 5.3 exercises it.
+The design takes the top's variant of D1, so the case is covered at the top:
+the link-up flushes the crossbar entries of the link before its zero pass,
+and the top testbench runs `linkup` and `lane_reset` send update bursts from
+every link around the link events.
+
