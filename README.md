@@ -67,7 +67,7 @@ This runs `make ci`: the function checks of both levels through the `signoff`
 command (lock, design, bench and mutants), the partition flow through
 detailed placement with its timing gates, `signoff run --early` on the placed
 partition and on the top's synthesized netlist, and the floorplan check. It
-takes about 20 minutes on 15 cores.
+takes about 15 minutes on 15 cores.
 
 ## Tools
 
