@@ -21,9 +21,14 @@ fcu_port_place_eb16    fcu_port    detailed      +42.8     0         n/a     n/a
                                    placement     core_clk                                      core 6,297 um2
 fcu_top_place_units    fcu_top     detailed      +10.1     0         n/a     n/a       n/a    4,444 um2 cells,
                                    placement     core_clk                                      core 90,087 um2
+fcu_top_cts_grt        fcu_top     global        -3153.8   -3709506  -297.0  42,241    n/a    4,772 um2 cells,
+                                   route         core_clk            fast                      core 90,087 um2
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
-Both runs use ideal clocks and wire estimates from the placement. The
+The two placement runs use ideal clocks and wire estimates from the
+placement. The top's global route uses propagated clocks and global-route
+wire estimates, and its overflow lies almost all at the west edge beside
+`u_port_0`, where the cell bus enters through a 4.32 um margin. The
 partition's first placement at depth 8 (-151.9 ps before the message builders
 moved to the spine band) and the top's first placement with the partition's
 pre-tree views (-1,911.7 ps from a 2.1 ns clock arc in the views) are recorded

@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# rules.mk  fcu_top synthesis, floorplan, placement and timing
+# rules.mk  fcu_top implementation stages and reports
 # ----------------------------------------------------------------------------
 
 TOP         := build/fcu_top
 TOP_ORFS    := $(TOP)/orfs
 TOP_SYNTH   := $(TOP_ORFS)/results/asap7/fcu_top/base
-TOP_THREADS ?= 4
+TOP_THREADS := 6
 TOP_VT      ?= LVT RVT
 PORT_VIEWS  ?= build/fcu_port/views
 TOP_RTL     := $(if $(wildcard designs/fcu_top.json),$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/fcu_top.json"))["files"] if "/port/" not in f))'),$(wildcard rtl/fcu_pkg.sv rtl/lib/*.sv rtl/top/*.sv))
@@ -26,12 +26,16 @@ define top_stage
 	$(TOP_ENV) $(TOP_OPENROAD) flow/fcu_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
 endef
 
-.PHONY: top-synth top-floorplan top-place top-timing top-early top-image top-clean
+.PHONY: top-synth top-floorplan top-place top-timing top-cts top-grt top-route
+.PHONY: top-early top-image top-clean
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_5_pdn.odb
 top-place:     $(TOP)/3_2_detail.odb
 top-timing:    $(TOP)/reports/timing_place.rpt
+top-cts:       $(TOP)/4_2_repair.odb
+top-grt:       $(TOP)/5_1_grt.odb
+top-route:     $(TOP)/5_2_route.odb
 
 # ============================================================================
 # Partition views before the clock tree
@@ -102,6 +106,62 @@ $(TOP)/reports/timing_place.rpt: $(TOP)/3_2_detail.odb flow/fcu_top/timing.tcl c
 	$(call top_stage,timing,timing_place)
 
 # ============================================================================
+# Partition views for the tree stages
+# ============================================================================
+
+# Own clock-tree latency of the partition from its pins at each corner, in
+# ps (pin, least, most), as its tree stage reports it. With PORT_PRE_TREE = 1
+# the views' arcs are moved by it, and the tree stages read that copy.
+PORT_TREE_slow ?= "core_clk 200 250" "rx_lane_clk_* 115 155"
+PORT_TREE_fast ?= "core_clk 114 143" "rx_lane_clk_* 67 93"
+PORT_PRE_TREE  ?= 1
+TOP_TREE       := $(if $(filter 1,$(PORT_PRE_TREE)),$(TOP)/tree_views,$(PORT_VIEWS))
+TOP_TREE_VIEWS := $(TOP_TREE)/fcu_port.lef $(TOP_TREE)/fcu_port_slow.lib $(TOP_TREE)/fcu_port_fast.lib
+
+$(TOP)/tree_views/fcu_port_%.lib: $(PORT_VIEWS)/fcu_port_%.lib flow/fcu_top/tree_views.tcl
+	@mkdir -p $(TOP)/tree_views
+	tclsh flow/fcu_top/tree_views.tcl $< $@ $(PORT_TREE_$*)
+
+$(TOP)/tree_views/fcu_port.lef: $(PORT_VIEWS)/fcu_port.lef
+	@mkdir -p $(TOP)/tree_views
+	cp $< $@
+
+TOP_BACK_ENV := FLOW_HOME=$(FLOW_HOME) FCU_VT="$(TOP_VT)" FCU_THREADS=$(TOP_THREADS) \
+                TOP_BUILD=$(TOP) PORT_VIEWS=$(TOP_TREE) PORT_TREE='$(PORT_TREE_slow)'
+
+# openroad stage after the tree: script, log name
+define top_back_stage
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_BACK_ENV) $(TOP_OPENROAD) flow/fcu_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
+endef
+
+# ============================================================================
+# Clock trees and repair
+# ============================================================================
+
+TOP_BACK_TCL := $(TOP_TCL) flow/fcu_top/clocks.tcl flow/fcu_top/report.tcl $(TOP_TREE_VIEWS)
+
+$(TOP)/4_1_cts.odb: $(TOP)/3_2_detail.odb flow/fcu_top/cts.tcl $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
+	$(call top_back_stage,cts,4_1_cts)
+
+$(TOP)/4_2_repair.odb: $(TOP)/4_1_cts.odb flow/fcu_top/repair.tcl $(TOP_BACK_TCL)
+	$(call top_back_stage,repair,4_2_repair)
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The global route runs in an offscreen GUI session, which saves the
+# congestion map.
+$(TOP)/5_1_grt.odb: $(TOP)/4_2_repair.odb flow/fcu_top/grt.tcl $(TOP_BACK_TCL)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_FILE=runs/fcu_top_grt_congestion.png \
+	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/fcu_top/route.tcl $(TOP_BACK_TCL)
+	$(call top_back_stage,route,5_2_route)
+
+# ============================================================================
 # Sign-off's early checks and the picture
 # ============================================================================
 
@@ -114,4 +174,4 @@ top-image: $(TOP)/3_2_detail.odb
 	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/image.tcl
 
 top-clean:
-	rm -rf $(TOP)/*.odb $(TOP)/*.v $(TOP)/logs $(TOP)/reports $(TOP_IDEAL)
+	rm -rf $(TOP)/*.odb $(TOP)/*.v $(TOP)/logs $(TOP)/reports $(TOP_IDEAL) $(TOP)/tree_views

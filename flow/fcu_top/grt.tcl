@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# grt.tcl  fcu_top global route and congestion map
+# ----------------------------------------------------------------------------
+
+source flow/fcu_top/views.tcl
+source flow/fcu_top/clocks.tcl
+source flow/fcu_top/report.tcl
+
+read_top_views
+read_db $build/4_2_repair.odb
+set ::clock_tree_built 1
+read_sdc_strict $func_sdc
+tree_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Platform layer adjustment
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Each extra iteration takes 25 to 50 s here, so they are limited to 15.
+# The route is kept when it overflows, so that the congestion map and the
+# per-layer table in the log show where. Detailed routing refuses it then.
+global_route -congestion_iterations 15 \
+    -congestion_report_file $build/reports/5_1_grt_congestion.rpt \
+    -allow_congestion -verbose
+
+# ============================================================================
+# Timing on the routed estimate
+# ============================================================================
+
+estimate_parasitics -global_routing
+report_stage $build/reports/5_1_grt.rpt
+report_tree_latencies $build/reports/5_1_grt_clocks.rpt
+stage_verdict grt
+write_db $build/5_1_grt.odb
+
+# ============================================================================
+# Congestion map
+# ============================================================================
+
+if {[gui::enabled]} {
+    gui::clear_highlights -1
+    gui::clear_selections
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing ShowLegend 1
+    set die [[ord::get_db_block] getDieArea]
+    save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+        -resolution 0.2 $::env(IMAGE_FILE)
+}

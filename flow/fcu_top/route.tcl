@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# route.tcl  fcu_top detailed route
+# ----------------------------------------------------------------------------
+
+source flow/fcu_top/views.tcl
+source flow/fcu_top/clocks.tcl
+source flow/fcu_top/report.tcl
+
+# ============================================================================
+# Entry gates
+# ============================================================================
+
+# Detailed routing starts only from a global route with no overflow and a
+# setup slack no worse than 20 ps at the slow corner.
+set worst_allowed -20.0
+
+set file [open $build/logs/5_1_grt.log]
+set text [read $file]
+close $file
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
+    stage_fail "no overflow total in logs/5_1_grt.log"
+} elseif {$overflow > 0} {
+    stage_fail "global route overflows by $overflow"
+}
+
+set file [open $build/reports/5_1_grt.rpt]
+set text [read $file]
+close $file
+set rows [regexp -all -line -inline {^\S+\s+setup\s+slow\s+(-?[\d.]+|inf)} $text]
+if {![llength $rows]} {
+    stage_fail "no setup rows in 5_1_grt.rpt"
+}
+foreach {row wns} $rows {
+    if {$wns ne "inf" && $wns < $worst_allowed} {
+        stage_fail "setup at global route: $row"
+    }
+}
+stage_verdict route_entry
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+read_top_views
+read_db $build/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc_strict $func_sdc
+tree_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -save_guide_updates -verbose 1
+check_antennas -report_file $build/reports/5_2_route_antenna.rpt
+
+stage_verdict route
+write_db $build/5_2_route.odb
