@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# flat.mk  flat timing, Gray bus and clock reports of the hierarchy
+# ----------------------------------------------------------------------------
+
+FLAT      := build/flat
+FLAT_PORT ?= build/signoff/fcu_port
+FLAT_TOP  ?= build/signoff/fcu_top
+FLAT_STA  := sta -no_init -threads 2 -exit
+FLAT_ENV   = FLOW_HOME=$(FLOW_HOME) FCU_VT="$(VT)" \
+             FLAT_PORT_NETLIST=$(FLAT_PORT)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v
+
+# flat_run: script, mode, corner
+define flat_run
+	@mkdir -p $(FLAT)/logs
+	$(FLAT_ENV) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(FLAT)/$(2)_$(3) \
+	    FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/$(3).spef FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(3).spef \
+	    $(FLAT_STA) scripts/$(1).tcl 2>&1 | tee $(FLAT)/logs/$(1)_$(2)_$(3).log
+endef
+
+.PHONY: flat-timing gray-report clock-report flat-checks-bad
+
+flat-timing:
+	$(call flat_run,flat_timing,func,slow)
+	$(call flat_run,flat_timing,func,fast)
+	$(call flat_run,flat_timing,shift,slow)
+	$(call flat_run,flat_timing,shift,fast)
+
+gray-report:
+	$(call flat_run,gray_report,func,slow)
+
+clock-report:
+	$(call flat_run,clock_report,func,slow)
+
+# Each script fails on its bad input
+flat-checks-bad:
+	@mkdir -p $(FLAT)/bad
+	$(FLAT_ENV) FLAT_PORT_NETLIST=tests/cases/flat_unlinked.v FLAT_REPORTS=$(FLAT)/bad/unlinked \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/bad/unlinked.log 2>&1; test $$? -eq 2
+	grep -q "unlinked cells" $(FLAT)/bad/unlinked.log
+	$(FLAT_ENV) FLAT_CLOCKS=ideal FLAT_EDIT=tests/cases/gray_slow_bit.tcl FLAT_REPORTS=$(FLAT)/bad/gray \
+	    $(FLAT_STA) scripts/gray_report.tcl > $(FLAT)/bad/gray.log 2>&1; test $$? -eq 1
+	grep -q "^u_port_5 .* 22  rd .*FAIL" $(FLAT)/bad/gray.log
+	$(FLAT_ENV) FLAT_EDIT=tests/cases/clock_late_leaf.tcl FLAT_REPORTS=$(FLAT)/bad/clock \
+	    $(FLAT_STA) scripts/clock_report.tcl > $(FLAT)/bad/clock.log 2>&1; test $$? -eq 1
+	grep -q "^rx_lane_clk_13 .*FAIL" $(FLAT)/bad/clock.log
