@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME   ?= /opt/orfs/flow
-THREADS     ?= 8
+THREADS     ?= 6
 EB_DEPTH    ?= 16
 VT          ?= LVT RVT
 
@@ -21,6 +21,8 @@ PORT_SYNTH  := $(PORT_ORFS)/results/asap7/fcu_port
 PORT_RTL    := $(if $(wildcard designs/fcu_port.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fcu_port.json"))["files"]))'),$(wildcard rtl/fcu_pkg.sv rtl/lib/*.sv rtl/port/*.sv))
 PORT_TCL    := $(wildcard flow/common/*.tcl) flow/fcu_port/settings.tcl
 PORT_CI_DB  ?= 3_2_place.odb
+PORT_BACK   := flow/fcu_port/settings.tcl flow/fcu_port/backend.tcl flow/fcu_port/legalize.tcl
+PORT_VIEW_DB ?= 6_final.odb
 
 # The platform's own list is overwritten from here, with DFFHQx4 added.
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -36,18 +38,35 @@ define port_stage
 	$(PORT_ENV) $(3) $(OPENROAD) flow/fcu_port/$(1).tcl 2>&1 | tee $(PORT)/logs/$(2).log
 endef
 
-.PHONY: FORCE port-synth port-floorplan port-taps port-pdn port-pins port-scan port-gpl \
-        port-place port-timing port-views port-check port-early port-image port-ci port-clean
+# The stages after placement always run with 6 threads, because the repairs
+# and the detailed router give results that depend on the thread count.
+define port_pinned_stage
+	@mkdir -p $(PORT)/logs
+	$(PORT_ENV) FCU_THREADS=6 $(3) openroad -no_init -exit -threads 6 flow/fcu_port/$(1).tcl 2>&1 | tee $(PORT)/logs/$(2).log
+endef
+
+.PHONY: FORCE port-synth port-floorplan port-taps port-pdn port-pins port-swap port-gpl port-place \
+        port-scan port-cts port-grt port-route port-eco port-final port-gds port-timing port-final-timing \
+        port-views port-check port-early port-image port-grt-image port-route-image port-ci \
+        port-scan-shift port-scan-shift-bad port-signoff port-clean
 
 port-synth:     $(PORT)/1_synth.v
 port-floorplan: $(PORT)/2_1_floorplan.odb
 port-taps:      $(PORT)/2_2_taps.odb
 port-pdn:       $(PORT)/2_3_pdn.odb
 port-pins:      $(PORT)/2_4_pins.odb
-port-scan:      $(PORT)/2_5_scan.odb
+port-swap:      $(PORT)/2_5_scan.odb
 port-gpl:       $(PORT)/3_1_gpl.odb
 port-place:     $(PORT)/3_2_place.odb
+port-scan:      $(PORT)/3_3_scan.odb
+port-cts:       $(PORT)/4_1_cts.odb
+port-grt:       $(PORT)/5_1_grt.odb
+port-route:     $(PORT)/5_2_route.odb
+port-eco:       $(PORT)/5_3_eco.odb
+port-final:     $(PORT)/6_final.odb
+port-gds:       $(PORT)/6_final.gds
 port-timing:    $(PORT)/reports/3_2_place_func.summary $(PORT)/reports/3_2_place_shift.summary
+port-final-timing: $(PORT)/reports/6_final_func.summary $(PORT)/reports/6_final_shift.summary
 port-views:     $(PORT)/views/fcu_port.lef $(PORT)/views/fcu_port_slow.lib $(PORT)/views/fcu_port_fast.lib \
                 $(PORT)/views/fcu_port_typical.lib
 
@@ -94,6 +113,47 @@ $(PORT)/3_1_gpl.odb: $(PORT)/2_5_scan.odb flow/fcu_port/gpl.tcl constraints/fcu_
 $(PORT)/3_2_place.odb: $(PORT)/3_1_gpl.odb flow/fcu_port/place.tcl
 	$(call port_stage,place,3_2_place)
 
+# Scan chains, clock trees and routing
+$(PORT)/3_3_scan.odb: $(PORT)/3_2_place.odb flow/fcu_port/stitch.tcl $(PORT_BACK) constraints/fcu_port_func.sdc
+	$(call port_pinned_stage,stitch,3_3_scan)
+
+$(PORT)/4_1_cts.odb: $(PORT)/3_3_scan.odb flow/fcu_port/cts.tcl $(PORT_BACK) constraints/fcu_port_func.sdc
+	$(call port_pinned_stage,cts,4_1_cts)
+
+$(PORT)/5_1_grt.odb: $(PORT)/4_1_cts.odb flow/fcu_port/grt.tcl $(PORT_BACK)
+	$(call port_pinned_stage,grt,5_1_grt)
+
+$(PORT)/5_2_route.odb: $(PORT)/5_1_grt.odb flow/fcu_port/route.tcl $(PORT_BACK)
+	$(call port_pinned_stage,route,5_2_route)
+
+$(PORT)/6_final.odb: $(PORT)/5_2_route.odb flow/fcu_port/final.tcl $(PORT_BACK)
+	$(call port_pinned_stage,final,6_final)
+
+# Hold in mode shift and the scan_mode net, repaired on the routed wires.
+# The stage is not yet part of the chain to 6_final: its detailed route
+# stops with DRT-1231 (runs/fcu_port_route_eb16.rst, section 5.2).
+$(PORT)/5_3_eco.odb: $(PORT)/5_2_route.odb flow/fcu_port/eco.tcl $(PORT_BACK) constraints/fcu_port_shift.sdc
+	$(call port_pinned_stage,eco,5_3_eco)
+
+$(PORT)/6_final.def $(PORT)/6_final.v: $(PORT)/6_final.odb
+
+# GDS
+# KLayout finds the LEF files relative to the DEF's folder, so the technology
+# file is written beside the DEF. The layer map and the pin datatype are the
+# platform's own.
+KIT         := $(FLOW_HOME)/platforms/asap7
+KIT_TAGS    := $(subst VT,,$(VT))
+
+$(PORT)/6_final.gds: $(PORT)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	    --output $(PORT)/klayout.lyt --reference-dir $(PORT) \
+	    --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach tag,$(KIT_TAGS),$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+	klayout -zz -rd design_name=fcu_port -rd in_def=$(PORT)/6_final.def \
+	    -rd in_files="$(foreach tag,$(KIT_TAGS),$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
+	    -rd seal_file="" -rd layer_map="" -rd tech_file=$(PORT)/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT)/logs/6_gds.log
+	! grep -q "ERROR" $(PORT)/logs/6_gds.log
+
 # Timing and stage gates, in each mode
 $(PORT)/reports/%_func.summary: $(PORT)/%.odb flow/fcu_port/timing.tcl constraints/fcu_port_func.sdc
 	$(call port_stage,timing,$*_func,TIMING_DB=$*.odb TIMING_MODE=func)
@@ -101,9 +161,10 @@ $(PORT)/reports/%_func.summary: $(PORT)/%.odb flow/fcu_port/timing.tcl constrain
 $(PORT)/reports/%_shift.summary: $(PORT)/%.odb flow/fcu_port/timing.tcl constraints/fcu_port_shift.sdc
 	$(call port_stage,timing,$*_shift,TIMING_DB=$*.odb TIMING_MODE=shift)
 
-# Views for the top, one corner a session
-$(PORT)/views/fcu_port_%.lib: $(PORT)/3_2_place.odb flow/fcu_port/views.tcl constraints/fcu_port_func.sdc
-	$(call port_stage,views,views_$*,VIEW_DB=3_2_place.odb VIEW_CORNER=$*)
+# Views for the top, one corner a session, from the routed database so that
+# they carry the built trees' latency
+$(PORT)/views/fcu_port_%.lib: $(PORT)/$(PORT_VIEW_DB) flow/fcu_port/views.tcl constraints/fcu_port_func.sdc
+	$(call port_pinned_stage,views,views_$*,VIEW_DB=$(PORT_VIEW_DB) VIEW_CORNER=$*)
 
 $(PORT)/views/fcu_port.lef: $(PORT)/views/fcu_port_slow.lib
 
@@ -118,10 +179,34 @@ port-image: $(PORT)/3_2_place.odb
 	$(PORT_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=3_2_place.odb IMAGE_FILE=runs/fcu_port_place_eb$(EB_DEPTH).png \
 	    $(OPENROAD) flow/fcu_port/image.tcl
 
+port-grt-image: $(PORT)/5_1_grt.odb
+	$(PORT_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=5_1_grt.odb IMAGE_VIEW=congestion \
+	    IMAGE_FILE=runs/fcu_port_grt_congestion.png openroad -no_init -threads 6 -gui -exit flow/fcu_port/image.tcl
+
+port-route-image: $(PORT)/6_final.odb
+	$(PORT_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=6_final.odb IMAGE_VIEW=routing \
+	    IMAGE_FILE=runs/fcu_port_route.png $(OPENROAD) flow/fcu_port/image.tcl
+
 port-ci: $(PORT)/reports/$(basename $(PORT_CI_DB))_func.summary port-early port-check
 
+# Scan shift through every chain of the final netlist, and once through a
+# netlist with a broken chain, which must fail
+port-scan-shift: $(PORT)/6_final.v
+	scripts/scan_shift.sh $<
+
+port-scan-shift-bad: $(PORT)/6_final.v
+	@mkdir -p build/scan_shift
+	python3 tests/cases/scan_break.py $< build/scan_shift/broken.v
+	! scripts/scan_shift.sh build/scan_shift/broken.v | tee build/scan_shift/broken.txt
+	grep -q "chain 2 broken" build/scan_shift/broken.txt
+
+# The whole sign-off of the partition
+port-signoff: $(PORT)/6_final.gds
+	signoff run signoff/fcu_port.toml -j 6 --out $(PORT)/signoff_full
+
 port-clean:
-	rm -rf $(PORT)/*.odb $(PORT)/*.v $(PORT)/eb_depth $(PORT)/logs $(PORT)/reports $(PORT)/views
+	rm -rf $(PORT)/*.odb $(PORT)/*.v $(PORT)/*.def $(PORT)/*.gds $(PORT)/klayout.lyt $(PORT)/eb_depth \
+	    $(PORT)/logs $(PORT)/reports $(PORT)/views
 
 FORCE:
 
@@ -159,3 +244,4 @@ slvt-share-bad: $(PORT)/3_2_place.odb
 	    $(OPENROAD) scripts/slvt_share.tcl
 
 include flow/model.mk
+include flow/flat.mk

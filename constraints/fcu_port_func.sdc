@@ -93,6 +93,22 @@ set_max_delay 600 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 
 # ============================================================================
+# Scan ports
+# ============================================================================
+
+# The scan chains carry nothing while scan_en is held low, but their ports
+# still reach the first and last register of each chain. They are bounded
+# like the raw resets, so that no scan input or output is left untimed.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_max_delay 600 -ignore_clock_latency -from $scan_inputs
+set_max_delay 600 -ignore_clock_latency -to $scan_outputs
+# A scan input has no hold relation to any clock in this mode.
+set_false_path -hold -from $scan_inputs
+# Nor has a scan output.
+set_false_path -hold -to $scan_outputs
+
+# ============================================================================
 # Lane to core crossings
 # ============================================================================
 

@@ -12,7 +12,10 @@ Cringle-FCU run table
 Every run that decided something is listed below, with its own record in this
 folder. Timing is setup at the slow corner (SS, 0.63 V, 100 C) with the 5%
 derate and the setup uncertainty of each clock. Hold, overflow and DRC are
-given only once the stage that measures them has run.
+given only once the stage that measures them has run. The routed
+partition's figures are the sign-off command's, on extracted parasitics, and
+its hold figure is the worst of both modes (mode func alone is +7.8 ps at
+FF).
 
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 Run                    Level       Stage         WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area
@@ -21,6 +24,8 @@ fcu_port_place_eb16    fcu_port    detailed      +42.8     0         n/a     n/a
                                    placement     core_clk                                      core 6,297 um2
 fcu_top_place_units    fcu_top     detailed      +10.1     0         n/a     n/a       n/a    4,444 um2 cells,
                                    placement     core_clk                                      core 90,087 um2
+fcu_port_route_eb16    fcu_port    routed,       +26.9     0         -40.0   0         0      4,205 um2 cells,
+                                   sign-off      core_clk            shift             markers        core 6,297 um2
 fcu_top_cts_grt        fcu_top     global        -3153.8   -3709506  -297.0  42,241    n/a    4,772 um2 cells,
                                    route         core_clk            fast                      core 90,087 um2
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================

@@ -35,7 +35,7 @@ top_job=$!
 
 # Partition flow through placement, its timing gates, early sign-off and floorplan rules
 step port_flow make port-ci THREADS=8
-step port_views make port-views THREADS=8
+step port_views make port-views THREADS=8 PORT_VIEW_DB=3_2_place.odb
 
 # Top synthesis against the partition's views, and its early sign-off
 step top_synth make top-synth TOP_THREADS=8

@@ -128,22 +128,12 @@ reason = "elastic buffer words, read only after the synchronized write pointer s
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "every flop is swapped for its scan twin after synthesis, and the chains are stitched in the layout"
+reason = "every flop is swapped for its scan twin after synthesis, and the four chains, their lockup latches and the port buffers are added in the layout"
 
 [[allow]]
-what   = "unread_input"
-names  = ["scan_in*"]
-reason = "the scan inputs are read once the chains are stitched"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out*"]
-reason = "the RTL ties the scan outputs low until the chains are stitched"
-
-[[allow]]
-what   = "undriven"
-names  = ["*.SI"]
-reason = "the scan inputs of the swapped flops stay open until the chains are stitched"
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where each chain passes from its lane clock tree to the core tree, read only by scan inputs"
 
 [[allow]]
 what   = "constant_output"
