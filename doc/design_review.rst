@@ -39,12 +39,15 @@ R4    a one-sided drop, a core reset or a CRC     serious   re-send request on l
 R5    one transmit never ready stops every link   serious   stall after 4 token intervals, left     bench:stall, top:stall
                                                             out of the broadcast ready, re-send
                                                             when it drains
-R6    partition port budgets use the whole        serious   650 ps cell bus budgets from the mean   flat timing, not run
-      boundary cycle, so the flat path fails                arrival, 560 ps lane data at the pin
-R7    the spine cannot carry its horizontal       serious   spine about 70 um high                  top global route congestion map,
-      wires at 50 um                                                                                not run
-R8    the IR split does not follow the SRAM       serious   0.5% partition and 2.0% top, dense      signoff ir at each level and the
-      power                                       estimate  feed points over the SRAM row           summed drop, not run
+R6    partition port budgets use the whole        serious   650 ps cell bus budgets from the mean   flat timing; before routing the
+      boundary cycle, so the flat path fails                arrival, 560 ps lane data at the pin    hop u_port_3 to u_port_4 has
+                                                                                                    +470.1 ps (ideal clocks)
+R7    the spine cannot carry its horizontal       serious   spine about 70 um high                  top global route, run
+      wires at 50 um                                                                                fcu_top_cts_grt: 75 overflow in
+                                                                                                    the spine, 42,241 at the west
+                                                                                                    cell bus entry (open)
+R8    the IR split does not follow the SRAM       serious   0.5% partition and 2.0% top, dense      signoff ir: partition 0.353%;
+      power                                       estimate  feed points over the SRAM row           the top not run
 R9    a gated valid flop repeats the last cell    minor     valid flop clocked every cycle, only    bench:cells
                                                             the payload gated
 R10   a register write to the local state         minor     the write replaces the profile fields   top:depth
@@ -56,7 +59,8 @@ R13   `cfg_clk` leaves arrive about 170 ps        minor     hold delay budgeted 
       before the `core_clk` leaves                          registered crossing bits                timing, not run
 R14   the partition outline was given two ways    minor     one outline from the first synthesis    floorplan check in CI
 R15   the lane clock budget had no margin         minor     280 ps partition tree with the          clock script on the flat
-                                                            multiplexer                             hierarchy, not run
+                                                            multiplexer                             hierarchy before routing:
+                                                                                                    lanes 171 ps
 ====  ==========================================  ========  ======================================  ==================================
 
 1.2 Second review

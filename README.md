@@ -22,9 +22,13 @@ The top after detailed placement (run `fcu_top_place_units`), 374.5 by
 row R180, and the spine between them with the ten SRAMs in one row and the
 top's own logic around them.
 
-**Status: not signed off.** The RTL, both testbenches and both levels through
-detailed placement are in place, with placed setup met on every clock. Clock trees, routing, GDS and the full `signoff` run
-have not been made yet, so every layout, power and deck check is open.
+**Status: not signed off.** The RTL and both testbenches pass, with
+coverage and mutants above their bars at both levels. The partition is routed
+and streamed to GDS, and its whole `signoff` run fails only on hold in mode
+`shift`, the slew of the `scan_mode` net and the missing run record. The top
+has its clock trees and a global route that overflows at the cell bus entry,
+so its layout, power and deck checks are open. Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -34,24 +38,30 @@ clocks and estimated wires.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `fcu_port` core_clk setup, placed | WNS > -50 ps | +42.7 ps | `fcu_port_place_eb16`, rerun on commit 414a0ff |
-| `fcu_port` lane clocks setup, placed | met | +424.5 ps worst | same |
-| `fcu_port` Gray bus and crossing bounds (600 ps), placed | met | +275.8 ps | same |
-| `fcu_port` test_clk setup (shift), placed | met | +4,903 ps | `fcu_port_place_eb16` |
-| `fcu_port` cells as placed | about 24,000 | 24,766 (EB_DEPTH 16) | `fcu_port_place_eb16` |
-| `fcu_top` core_clk setup, placed | WNS > -50 ps | +10.1 ps | `fcu_top_place_units` |
-| `fcu_top` cfg_clk and cfg_clk_out setup, placed | met | +615.7 and +567.9 ps | `fcu_top_place_units` |
-| `fcu_top` lane clocks setup, placed | met | +414.9 ps | `fcu_top_place_units` |
-| `fcu_top` own cells as placed | about 17,000 planned | 29,659 | `fcu_top_place_units` |
+| `fcu_port` setup, all clocks, routed | met at SS | core_clk +26.9 ps, TNS 0 | `fcu_port_route_eb16`, sign-off (commit 38ad465) |
+| `fcu_port` hold, mode func | met at SS and FF | +23.4 ps SS, +7.8 ps FF | same |
+| `fcu_port` hold, mode shift | met | -40.0 ps SS, -22.4 ps FF (open) | same |
+| `fcu_port` slew, capacitance, fanout | Liberty and SDC | 19 `scan_mode` pins at 338.3 ps against 320 ps (open) | same |
+| `fcu_port` routing and DRC | no marker beyond a stock block's | 0 router markers, 0 DRC markers outside the stock rules | same |
+| `fcu_port` static IR drop | 0.5% share of 2.5% | 0.353% | same |
+| `fcu_port` clock trees | core 250 ps, lane 280 ps from the pin | core 200 to 249 ps, lanes 116 to 155 ps at SS | `fcu_port_route_eb16` |
+| `fcu_port` cells | about 24,000 | 24,504 synthesized, 29,018 routed with tree, hold and port buffers | same |
+| `fcu_top` core_clk setup | met at SS | +9.8 ps after the tree and repair; -3,153.8 ps on the overflowing global route (open) | `fcu_top_cts_grt` |
+| `fcu_top` core_clk insertion and skew, flat | 600 ps, 100 ps | 543 ps, about 70 ps | `fcu_top_cts_grt` |
+| lane clock insertion, flat | 350 ps | 171 ps with the derate | `fcu_top_cts_grt` |
+| `cfg_clk` insertion | 420 ps | 847 ps (open) | `fcu_top_cts_grt` |
+| `fcu_top` global route overflow | 0 | 42,241, almost all at the west cell bus entry (open) | `fcu_top_cts_grt` |
+| Gray pointer buses, per bus | 600 ps, spread 200 ps | 64 of 64 pass, worst 126.6 ps, spread 19.5 ps (before routing) | `scripts/gray_report.tcl` |
 | cell bus cycles, partition | exactly 2 | 2 | partition testbench, commit 414a0ff |
-| cell bus cycles, top | exactly 16 | 16 | top testbench, commit 414a0ff |
-| sweep cycles | 256 or less | 256 | top testbench `sweep`, commit 414a0ff |
-| depth report to readable flag | 4 cycles or less | 4 | top testbench `depth`, commit 414a0ff |
-| SLVT share, each level | 35% or less | 0% at both levels | `scripts/slvt_share.tcl` on both placed runs |
+| cell bus cycles, top | exactly 16 | 16 | top testbench, commit 1ca06dc |
+| sweep cycles | 256 or less | 256 | top testbench `sweep`, commit 1ca06dc |
+| depth report to readable flag | 4 cycles or less | 4 | top testbench `depth`, commit 1ca06dc |
+| SLVT share, each level | 35% or less | 0% at both levels | `scripts/slvt_share.tcl` |
 | line and branch coverage | 90% | partition 100% and 100%; top 97.9% and 96.3% | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | `signoff --only mutants` on the partition (commit 414a0ff) and the top (this commit's testbench) |
+| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | `signoff --only mutants` |
 | four-state reset simulation | no unknown control output | passes on RTL and synthesized netlists | `scripts/reset_sim.sh` |
-| hold, clock trees, Gray bus report, IR drop, DRC, LVS | specification | not run | first layout pass |
+| scan shift | every chain | the partition's 4 chains pass on its final netlist | `scripts/scan_shift.sh` |
+| flat timing of the hierarchy | met in both modes | not run on routed data (open) | `scripts/flat_timing.tcl` |
 
 The top's own logic is larger than planned (29,659 placed cells against
 17,000), mostly the 16 crossbar skid buffers, the eight stage-2 arbiters with
@@ -97,8 +107,10 @@ Verilog and, for `make model`, rumur (Debian package `rumur`).
 | `port-synth`, `port-floorplan`, `port-gpl`, `port-place`, `port-timing` | partition stages |
 | `port-views` | partition LEF and Liberty for each corner |
 | `port-check`, `port-early` | floorplan rules and early sign-off of the placed partition |
-| `top-synth`, `top-floorplan`, `top-place`, `top-timing`, `top-early` | top stages and early sign-off |
-| `reset-sim`, `slvt-share` | the project's own checks |
+| `port-scan`, `port-cts`, `port-grt`, `port-route`, `port-final`, `port-gds`, `port-signoff` | partition back end and its whole sign-off run |
+| `top-synth`, `top-floorplan`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-early` | top stages and early sign-off |
+| `flat-timing`, `gray-report`, `clock-report` | flat timing, Gray bus and clock reports of the hierarchy |
+| `reset-sim`, `slvt-share`, `port-scan-shift` | the project's own checks |
 | `model` | Murphi protocol models, outside CI |
 | `ci` | the landing checks |
 
