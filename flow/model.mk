@@ -27,6 +27,7 @@ endef
 
 # The runs go one after another because each verifier takes two threads.
 model:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	@mkdir -p $(MODEL)
 	@rm -f $(MODEL)/summary.txt
 
