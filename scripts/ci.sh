@@ -35,7 +35,11 @@ top_job=$!
 
 # Partition flow through placement, its timing gates, early sign-off and floorplan rules
 step port_flow make port-ci THREADS=8
-step port_views make port-views THREADS=8 PORT_VIEW_DB=3_2_place.odb
+
+# The top's early check needs the partition's views only for their ports and
+# arcs, so they are written from the placed database, not the routed one.
+export PORT_VIEW_DB=3_2_place.odb
+step port_views make port-views THREADS=8
 
 # Top synthesis against the partition's views, and its early sign-off
 step top_synth make top-synth TOP_THREADS=8
