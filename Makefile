@@ -46,7 +46,7 @@ define port_pinned_stage
 endef
 
 .PHONY: FORCE port-synth port-floorplan port-taps port-pdn port-pins port-swap port-gpl port-place \
-        port-scan port-cts port-grt port-route port-eco port-final port-gds port-timing port-final-timing \
+        port-scan port-cts port-shift port-grt port-route port-eco port-final port-gds port-timing port-final-timing \
         port-views port-check port-early port-image port-grt-image port-route-image port-ci \
         port-scan-shift port-scan-shift-bad port-signoff port-clean
 
@@ -60,6 +60,7 @@ port-gpl:       $(PORT)/3_1_gpl.odb
 port-place:     $(PORT)/3_2_place.odb
 port-scan:      $(PORT)/3_3_scan.odb
 port-cts:       $(PORT)/4_1_cts.odb
+port-shift:     $(PORT)/4_2_shift.odb
 port-grt:       $(PORT)/5_1_grt.odb
 port-route:     $(PORT)/5_2_route.odb
 port-eco:       $(PORT)/5_3_eco.odb
@@ -120,7 +121,10 @@ $(PORT)/3_3_scan.odb: $(PORT)/3_2_place.odb flow/fcu_port/stitch.tcl $(PORT_BACK
 $(PORT)/4_1_cts.odb: $(PORT)/3_3_scan.odb flow/fcu_port/cts.tcl $(PORT_BACK) constraints/fcu_port_func.sdc
 	$(call port_pinned_stage,cts,4_1_cts)
 
-$(PORT)/5_1_grt.odb: $(PORT)/4_1_cts.odb flow/fcu_port/grt.tcl $(PORT_BACK)
+$(PORT)/4_2_shift.odb: $(PORT)/4_1_cts.odb flow/fcu_port/shift_hold.tcl $(PORT_BACK) constraints/fcu_port_shift.sdc
+	$(call port_pinned_stage,shift_hold,4_2_shift)
+
+$(PORT)/5_1_grt.odb: $(PORT)/4_2_shift.odb flow/fcu_port/grt.tcl $(PORT_BACK)
 	$(call port_pinned_stage,grt,5_1_grt)
 
 $(PORT)/5_2_route.odb: $(PORT)/5_1_grt.odb flow/fcu_port/route.tcl $(PORT_BACK)
@@ -216,7 +220,7 @@ FORCE:
 # Project checks
 # ============================================================================
 
-.PHONY: ci reset-sim reset-sim-netlist reset-sim-bad slvt-share slvt-share-bad
+.PHONY: ci reset-sim reset-sim-netlist reset-sim-final reset-sim-bad slvt-share slvt-share-final slvt-share-bad
 
 ci:
 	bash scripts/ci.sh
@@ -229,6 +233,10 @@ reset-sim-netlist: $(PORT)/1_synth.v build/fcu_top/1_synth.v
 	scripts/reset_sim.sh fcu_port $(PORT)/1_synth.v
 	scripts/reset_sim.sh fcu_top build/fcu_top/1_synth.v $(PORT)/1_synth.v
 
+reset-sim-final: $(PORT)/6_final.v build/fcu_top/6_final.v
+	scripts/reset_sim.sh fcu_port $(PORT)/6_final.v
+	scripts/reset_sim.sh fcu_top build/fcu_top/6_final.v $(PORT)/6_final.v
+
 reset-sim-bad:
 	@mkdir -p build/reset_sim
 	! scripts/reset_sim.sh --wrapper tests/cases/reset_bad_port.sv fcu_port | tee build/reset_sim/bad_port.txt
@@ -238,6 +246,10 @@ slvt-share: $(PORT)/3_2_place.odb build/fcu_top/1_synth.v
 	SLVT_NAME=fcu_port SLVT_INPUT=$(PORT)/3_2_place.odb $(OPENROAD) scripts/slvt_share.tcl
 	tclsh scripts/slvt_share.tcl fcu_top build/fcu_top/1_synth.v
 
+slvt-share-final: $(PORT)/6_final.odb build/fcu_top/6_final.odb
+	SLVT_NAME=fcu_port SLVT_INPUT=$(PORT)/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
+	SLVT_NAME=fcu_top SLVT_INPUT=build/fcu_top/6_final.odb $(OPENROAD) scripts/slvt_share.tcl
+
 slvt-share-bad: $(PORT)/3_2_place.odb
 	! tclsh scripts/slvt_share.tcl slvt_bad tests/cases/slvt_bad.v
 	! SLVT_NAME=fcu_port SLVT_INPUT=$(PORT)/3_2_place.odb SLVT_EDIT=tests/cases/slvt_swap.tcl \
@@ -245,3 +257,5 @@ slvt-share-bad: $(PORT)/3_2_place.odb
 
 include flow/model.mk
 include flow/flat.mk
+include flow/signoff.mk
+-include flow/scan.mk

@@ -52,7 +52,11 @@ foreach bit {58 59 60 61 62 63} {
 # Port drive and load
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top's own views are written without drivers, because
+# write_timing_model counts a driving cell into every arc.
+if {![info exists ::env(FCU_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ============================================================================

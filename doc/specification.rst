@@ -280,15 +280,17 @@ quarter of the tracks for the spine logic and the SRAM pins.
 ---------------
 
 With four partitions of width W = 81.486 um in a row, three 10.8 um channels,
-a 4.32 um west margin for the cell bus port buffers and the 11.88 um east
+a 10.8 um west margin for the cell bus port buffers and the 11.88 um east
 column for the cell bus turn, and two partition rows of height 81.54 um
 around the 70.2 um spine with 5.4 um edge margins, the die is
 
-   width  = 4.320 + 3 x (81.486 + 10.800) + 81.486 + 11.880 = 374.544 um
+   width  = 10.800 + 3 x (81.486 + 10.800) + 81.486 + 11.880 = 381.024 um
    height = 2 x 5.400 + 2 x 81.540 + 70.200 = 244.080 um
 
-Each value is a whole number of sites or rows (run record
-`fcu_top_place_units`).
+Each value is a whole number of sites or rows. The west margin holds 320
+port buffers at each end of the cell bus, each on the track of the
+partition pin that it serves. A 4.32 um margin overflowed the global route by
+42,241 there (run record `fcu_top_cts_grt`).
 
 7.7.1 Planned size against measured
 -----------------------------------

@@ -9,11 +9,15 @@ FLAT_STA  := sta -no_init -threads 2 -exit
 FLAT_ENV   = FLOW_HOME=$(FLOW_HOME) FCU_VT="$(VT)" \
              FLAT_PORT_NETLIST=$(FLAT_PORT)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v
 
+# Sign-off names its extractions by corner
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
+
 # flat_run: script, mode, corner
 define flat_run
 	@mkdir -p $(FLAT)/logs
 	$(FLAT_ENV) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(FLAT)/$(2)_$(3) \
-	    FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/$(3).spef FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(3).spef \
+	    FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/$(FLAT_SPEF_$(3)).spef FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(FLAT_SPEF_$(3)).spef \
 	    $(FLAT_STA) scripts/$(1).tcl 2>&1 | tee $(FLAT)/logs/$(1)_$(2)_$(3).log
 endef
 

@@ -25,7 +25,7 @@ step() {
 }
 
 # Function checks of both levels run beside the partition flow
-function_checks="lock,design,bench,mutants"
+function_checks="lock,design,bench,coverage,mutants"
 (step port_function signoff run signoff/fcu_port.toml --only "$function_checks" -j 3 \
      --out build/ci/fcu_port_function; echo "$passed $failed" >build/ci/port_function.count) &
 port_job=$!

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  fcu_port shift-mode hold and scan_mode slew on routed wires
+# eco.tcl  fcu_port shift-mode hold repair on routed wires
 # ----------------------------------------------------------------------------
 
 source flow/common/kit.tcl
@@ -37,36 +37,7 @@ estimate_parasitics -placement
 # Mode func has no hold check there, so only this mode repairs it.
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
-# scan_mode is held by case analysis in both modes, so repair never saw its
-# net, which runs from the spine pin to every clock multiplexer and reset
-# synchronizer. Each lane's loads and the core's get a buffer at their
-# centre, and one more beside the pin drives those buffers.
-proc load_centre {pins} {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
-    }
-    return [list [ord::dbu_to_microns [expr {round($x / [llength $pins])}]] \
-                 [ord::dbu_to_microns [expr {round($y / [llength $pins])}]]]
-}
-
-set scan_mode_net [get_nets [[[$block findBTerm scan_mode] getNet] getName]]
-set groups {}
-foreach pin [get_pins -of_objects $scan_mode_net -filter "direction == input"] {
-    set group core
-    regexp {^g_lane\[(\d)\]} [get_full_name $pin] -> group
-    dict lappend groups $group $pin
-}
-dict for {group pins} $groups {
-    insert_buffer -net $scan_mode_net -load_pins $pins -buffer_cell $scan_mode_buffer \
-        -location [load_centre $pins] -buffer_name scan_mode_$group
-}
-set port_location [[$block findBTerm scan_mode] getBBox]
-insert_buffer -net $scan_mode_net -buffer_cell $scan_mode_root -buffer_name scan_mode_root \
-    -location [list [ord::dbu_to_microns [$port_location xMin]] [ord::dbu_to_microns [$port_location yMin]]]
+# scan_mode has its buffers from the scan stage (buffer_scan_mode).
 
 # ============================================================================
 # Placement of the new cells

@@ -10,7 +10,7 @@ source flow/fcu_port/settings.tcl
 source flow/fcu_port/backend.tcl
 
 read_kit {slow fast}
-read_db $build/4_1_cts.odb
+read_db $build/4_2_shift.odb
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc
 unset_case_analysis [get_ports scan_en]

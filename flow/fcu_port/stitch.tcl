@@ -293,8 +293,9 @@ dict for {chain parts} $plan {
 # Ports, legalization and repair
 # ============================================================================
 
-# Every switching port gets its own buffer.
+# Every switching port gets its own buffer, and scan_mode a small tree.
 buffer_ports -inputs -outputs -buffer_cell $kit_buffer
+buffer_scan_mode
 legalize 3_3_scan
 
 estimate_parasitics -placement

@@ -7,12 +7,143 @@ source flow/fcu_top/clocks.tcl
 
 read_top_views
 read_db $build/3_2_detail.odb
-read_sdc_strict $func_sdc
+read_flow_sdc
 tree_parasitics
 kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+
+# ============================================================================
+# Clock roots and trunk
+# ============================================================================
+
+# The first tree put the partitions' pins and the top's multiplexer on one
+# tree from the core_clk port, with the multiplexer on a leaf in the middle
+# of the die. The top's registers then sat 700 ps from the port and cfg_clk
+# 807 ps. Here the multiplexers and the divider sit at the port, the
+# partitions' pins get a root buffer of their own there, and the top's own
+# tree starts at the end of a trunk along the spine to the middle of the die.
+proc driver_inst {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    stage_fail "net $net_name has no driver"
+}
+
+proc point {x y} {
+    return [list [format %.3f $x] [format %.3f $y]]
+}
+
+set die_width    [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set clock_vt     [dict get $kit_vt_tags [lindex $kit_vts 0]]
+# The tree builder skips a net that one of its own buffer types drives, so
+# the roots and the trunk use a size that it does not.
+set root_cell    BUFx16f_ASAP7_75t_$clock_vt
+set port_box     [[$block findBTerm core_clk] getBBox]
+set port_y       [ord::dbu_to_microns [$port_box yMin]]
+set root_x       [expr {$west_margin + 2.0}]
+
+# Placement repair buffered both clock ports' nets as long wires. Those
+# buffers go, so that each port reaches its multiplexer input and the
+# partitions' root directly.
+set wire_buffers {}
+set nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm test_clk] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend wire_buffers [$inst getName]
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "repair buffers on the clock port nets: [llength $wire_buffers]"
+if {[llength $wire_buffers]} {
+    remove_buffers {*}$wire_buffers
+}
+
+# Multiplexers, divider and its buffer beside the port
+set core_mux     [driver_inst core_clk_root]
+set divider_flop NULL
+foreach inst [$block getInsts] {
+    if {[string match u_cfg_clk_divider.divided_q* [$inst getName]]} {
+        set divider_flop $inst
+    }
+}
+set divider_buf  [$block findInst u_cfg_clk_divider.u_clock_buffer]
+if {$divider_flop eq "NULL" || $divider_buf eq "NULL"} {
+    stage_fail "cfg_clk divider cells not found"
+}
+set cfg_mux NULL
+foreach iterm [[[$divider_buf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set cfg_mux [$iterm getInst]
+    }
+}
+set test_gate NULL
+foreach iterm [[[$core_mux findITerm B] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set test_gate [$iterm getInst]
+    }
+}
+set root_cells [list $core_mux $test_gate $divider_flop $divider_buf $cfg_mux]
+foreach iterm [[[$divider_flop findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+        lappend root_cells [$iterm getInst]
+    }
+}
+foreach inst $root_cells {
+    puts "clock root cell [$inst getName] ([[$inst getMaster] getName]) beside core_clk"
+    $inst setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $port_y]
+}
+
+# Partition pins on their own root buffer
+set port_pins [get_pins u_port_*/core_clk]
+set ports_root [sta::sta_to_db_inst [insert_buffer -net [[[$block findBTerm core_clk] getNet] getName] \
+    -load_pins $port_pins -buffer_cell $root_cell -location [point $root_x $port_y] -buffer_name clkroot_ports]]
+
+# The partitions' test_clk pins get a root and a tree of their own too, so
+# that in mode shift the partitions' registers stay level with the top's.
+# test_clk is a clock of mode shift only, so it is created here for the
+# tree builder.
+set test_root [sta::sta_to_db_inst [insert_buffer -net [[[$block findBTerm test_clk] getNet] getName] \
+    -load_pins [get_pins u_port_*/test_clk] -buffer_cell $root_cell -location [point $root_x $port_y] \
+    -buffer_name clkroot_test]]
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+
+# The divider's register is kept off the trunk and the tree, and joins the
+# multiplexer's net after them, so that cfg_clk starts at the port.
+set divider_clock [$divider_flop findITerm CLK]
+$divider_clock disconnect
+
+# Trunk of the top's tree in the band below the SRAM row. insert_buffer puts
+# each new buffer between the multiplexer and the one before, so the trunk
+# is placed from the middle of the die back to the multiplexer.
+set port_height [ord::dbu_to_microns [[[ord::get_db] findMaster $port_master] getHeight]]
+set trunk_y     [expr {$edge_margin + ceil($port_height / $row_height) * $row_height + 7.0}]
+set middle_x    [expr {$die_width / 2.0}]
+set trunk_steps 4
+for {set step 0} {$step <= $trunk_steps} {incr step} {
+    set x [expr {$middle_x - $step * ($middle_x - $root_x) / $trunk_steps}]
+    set y [expr {$step == $trunk_steps ? $port_y : $trunk_y}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -net [[[$core_mux findITerm Y] getNet] getName] \
+        -buffer_cell $root_cell -location [point $x $y] -buffer_name clktrunk_$step]]
+    if {$step == 0} {
+        set tree_end $buffer
+    }
+}
+detailed_placement
+set tree_net  [[$tree_end findITerm Y] getNet]
+set ports_net [[$ports_root findITerm Y] getNet]
+set test_net  [[$test_root findITerm Y] getNet]
+puts "trunk end [$tree_net getName]: [llength [$tree_net getITerms]] pins"
+puts "partition root [$ports_net getName]: [llength [$ports_net getITerms]] pins"
+set cfg_net [[$cfg_mux findITerm Y] getNet]
 
 # ============================================================================
 # SRAM clock pins off the tree
@@ -39,6 +170,7 @@ puts "SRAM clock pins held back: [llength $sram_pins]"
 # the tree can stop with ODB-0445 on nets that carry one.
 set clock_vt [dict get $kit_vt_tags [lindex $kit_vts 0]]
 clock_tree_synthesis \
+    -clk_nets [list [$tree_net getName] [$ports_net getName] [$test_net getName] [$cfg_net getName]] \
     -root_buf BUFx12_ASAP7_75t_$clock_vt \
     -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt] \
     -sink_clustering_enable \
@@ -46,6 +178,22 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+$divider_clock connect [[$core_mux findITerm Y] getNet]
+puts "divider register on [[$divider_clock getNet] getName]"
+
+# cfg_clk_out leaves from a leaf of the cfg_clk tree, so that the register
+# master sees the edge of the registers that it talks to, in both modes.
+set cfg_port_net [[$block findBTerm cfg_clk_out] getNet]
+foreach iterm [$cfg_port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set cfg_port_input [[$iterm getInst] findITerm A]
+        $cfg_port_input disconnect
+        $cfg_port_input connect [nearest_leaf_net $cfg_port_input cfg_clk]
+        puts "cfg_clk_out buffer on [[$cfg_port_input getNet] getName]"
+    }
+}
 estimate_parasitics -placement
 
 # ============================================================================
@@ -68,7 +216,7 @@ estimate_parasitics -placement
 # than the step, each partition pin gets one more buffer ahead of it.
 set balance_cell BUFx4_ASAP7_75t_$clock_vt
 set balance_step 10.0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
     set port_pins [partition_clock_pins core_clk]
     set top_mean  [mean_arrival [register_clock_pins core_clk]]
     set port_mean [mean_arrival $port_pins [port_tree_mean core_clk]]
@@ -80,6 +228,24 @@ for {set round 1} {$round <= 3} {incr round} {
         lassign [$iterm getAvgXY] found x y
         insert_buffer -load_pins $pin -buffer_cell $balance_cell \
             -buffer_name clkbalance_[[$iterm getInst] getName]_$round \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    estimate_parasitics -placement
+}
+
+# The partitions' test_clk pins at the arrival of their core_clk pins
+set core_pin_mean [mean_arrival [partition_clock_pins core_clk]]
+for {set round 1} {$round <= 8} {incr round} {
+    set test_pins [partition_clock_pins test_clk]
+    set test_mean [mean_arrival $test_pins]
+    puts [format "round %d: partition core_clk pins %.1f ps, test_clk pins %.1f ps" $round $core_pin_mean $test_mean]
+    if {$core_pin_mean - $test_mean < $balance_step} break
+
+    foreach pin $test_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -load_pins $pin -buffer_cell $balance_cell \
+            -buffer_name testbalance_[[$iterm getInst] getName]_$round \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
     estimate_parasitics -placement

@@ -6,7 +6,7 @@ source flow/fcu_top/views.tcl
 
 read_top_views
 read_db $build/3_1_global.odb
-read_sdc_strict $func_sdc
+read_flow_sdc
 kit_parasitics
 kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -7,9 +7,9 @@ source flow/fcu_top/clocks.tcl
 source flow/fcu_top/report.tcl
 
 read_top_views
-read_db $build/4_2_repair.odb
+read_db $build/4_5_hold_shift.odb
 set ::clock_tree_built 1
-read_sdc_strict $func_sdc
+read_flow_sdc
 tree_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -26,6 +26,29 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 15 \
     -congestion_report_file $build/reports/5_1_grt_congestion.rpt \
     -allow_congestion -verbose
+
+# ============================================================================
+# Repair on the routed estimate
+# ============================================================================
+
+# Slew and setup first, then hold at both corners with the register port's
+# clocks left out, as in the repair stage, for the rest of the stage. Moved
+# and new cells are routed again incrementally.
+kit_dont_use
+estimate_parasitics -global_routing
+report_stage $build/reports/5_1_grt_before_repair.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10 -skip_last_gasp
+set_false_path -hold -to   [get_clocks {cfg_clk cfg_clk_out}]
+set_false_path -hold -from [get_clocks {cfg_clk cfg_clk_out}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+if {[catch {check_placement -verbose} message]} {
+    stage_fail "placement: $message"
+}
+global_connect
 
 # ============================================================================
 # Timing on the routed estimate

@@ -54,13 +54,39 @@ foreach inst [macro_instances $port_master] {
 # ============================================================================
 
 # The bus enters beside u_port_0 at the north row and leaves beside u_port_7
-# at the south row, both on the west edge.
+# at the south row, both on the west edge. Each die pin lies on the layer
+# and track of the partition pin that it serves, so that the port buffer
+# sits on a straight wire across the west margin.
+proc align_with_partition {port_name inst_name} {
+    set block [ord::get_db_block]
+    set iterm [[$block findInst $inst_name] findITerm $port_name]
+    set shape {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set shape $box
+        }
+    }
+    if {$shape eq {}} {
+        stage_fail "$inst_name/$port_name has no pin shape"
+        return
+    }
+    set layer [[$shape getTechLayer] getName]
+    set box [$iterm getBBox]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set width [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]
+    place_pin -pin_name $port_name -layer $layer -location [list 0 $y] \
+        -pin_size [list $::cell_pin_length $width] -force_to_die_boundary
+}
+
 set north [[$block findInst u_port_0] getBBox]
 set south [[$block findInst u_port_7] getBBox]
-set_io_pin_constraint -region left:[ord::dbu_to_microns [$north yMin]]-[ord::dbu_to_microns [$north yMax]] \
-    -pin_names [ports_matching {cell_in*}]
-set_io_pin_constraint -region left:[ord::dbu_to_microns [$south yMin]]-[ord::dbu_to_microns [$south yMax]] \
-    -pin_names [ports_matching {cell_out*}]
+set cell_pin_length 0.240
+foreach name [ports_matching {cell_in*}] {
+    align_with_partition $name u_port_0
+}
+foreach name [ports_matching {cell_out*}] {
+    align_with_partition $name u_port_7
+}
 
 # ============================================================================
 # Spine ports

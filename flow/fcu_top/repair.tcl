@@ -11,7 +11,7 @@ read_db $build/4_1_cts.odb
 
 # Port budgets count from the registers' mean arrival once the tree exists.
 set ::clock_tree_built 1
-read_sdc_strict $func_sdc
+read_flow_sdc
 tree_parasitics
 kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -33,8 +33,8 @@ estimate_parasitics -placement
 set setup_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
-# Hold to and from the register port's clocks is left out of the repair
-# and judged with one corner loaded. With both corners in one session the
+# Hold to and from the register port's clocks is left out of this repair
+# and repaired with one corner loaded (hold.tcl). With both corners in one session the
 # divided clock carries the slow corner's latency up to its divider into
 # the fast corner. A repair that included them inserted 4,780 buffers and
 # still left 388 ps of hold miss at cfg_irq.

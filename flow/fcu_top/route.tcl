@@ -10,16 +10,18 @@ source flow/fcu_top/report.tcl
 # Entry gates
 # ============================================================================
 
-# Detailed routing starts only from a global route with no overflow and a
-# setup slack no worse than 20 ps at the slow corner.
+# Detailed routing starts only from a global route whose last overflow
+# total (after repair) is zero, and a setup slack no worse than 20 ps at
+# the slow corner.
 set worst_allowed -20.0
 
 set file [open $build/logs/5_1_grt.log]
 set text [read $file]
 close $file
-if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
+set totals [regexp -all -line -inline {^Total\s.*/\s*(\d+)\s*$} $text]
+if {![llength $totals]} {
     stage_fail "no overflow total in logs/5_1_grt.log"
-} elseif {$overflow > 0} {
+} elseif {[set overflow [lindex $totals end]] > 0} {
     stage_fail "global route overflows by $overflow"
 }
 
@@ -44,13 +46,26 @@ stage_verdict route_entry
 read_top_views
 read_db $build/5_1_grt.odb
 set ::clock_tree_built 1
-read_sdc_strict $func_sdc
+read_flow_sdc
 tree_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -save_guide_updates -verbose 1
+set markers 0
+set category [[ord::get_db_block] findMarkerCategory DRC]
+if {$category ne "NULL"} {
+    set markers [$category getMarkerCount]
+}
+puts "router markers: $markers"
+if {$markers} {
+    stage_fail "$markers routing markers remain"
+}
 check_antennas -report_file $build/reports/5_2_route_antenna.rpt
 
+global_connect
+if {[llength $stage_failures]} {
+    write_db $build/5_2_route_failed.odb
+}
 stage_verdict route
 write_db $build/5_2_route.odb

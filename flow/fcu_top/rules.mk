@@ -26,7 +26,7 @@ define top_stage
 	$(TOP_ENV) $(TOP_OPENROAD) flow/fcu_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
 endef
 
-.PHONY: top-synth top-floorplan top-place top-timing top-cts top-grt top-route
+.PHONY: top-synth top-floorplan top-place top-timing top-cts top-grt top-route top-final top-gds
 .PHONY: top-early top-image top-clean
 
 top-synth:     $(TOP)/1_synth.v
@@ -36,6 +36,8 @@ top-timing:    $(TOP)/reports/timing_place.rpt
 top-cts:       $(TOP)/4_2_repair.odb
 top-grt:       $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_2_route.odb
+top-final:     $(TOP)/6_final.odb
+top-gds:       $(TOP)/6_final.gds
 
 # ============================================================================
 # Partition views before the clock tree
@@ -114,7 +116,7 @@ $(TOP)/reports/timing_place.rpt: $(TOP)/3_2_detail.odb flow/fcu_top/timing.tcl c
 # the views' arcs are moved by it, and the tree stages read that copy.
 PORT_TREE_slow ?= "core_clk 200 250" "rx_lane_clk_* 115 155"
 PORT_TREE_fast ?= "core_clk 114 143" "rx_lane_clk_* 67 93"
-PORT_PRE_TREE  ?= 1
+PORT_PRE_TREE  ?= 0
 TOP_TREE       := $(if $(filter 1,$(PORT_PRE_TREE)),$(TOP)/tree_views,$(PORT_VIEWS))
 TOP_TREE_VIEWS := $(TOP_TREE)/fcu_port.lef $(TOP_TREE)/fcu_port_slow.lib $(TOP_TREE)/fcu_port_fast.lib
 
@@ -129,10 +131,10 @@ $(TOP)/tree_views/fcu_port.lef: $(PORT_VIEWS)/fcu_port.lef
 TOP_BACK_ENV := FLOW_HOME=$(FLOW_HOME) FCU_VT="$(TOP_VT)" FCU_THREADS=$(TOP_THREADS) \
                 TOP_BUILD=$(TOP) PORT_VIEWS=$(TOP_TREE) PORT_TREE='$(PORT_TREE_slow)'
 
-# openroad stage after the tree: script, log name
+# openroad stage after the tree: script, log name, further environment
 define top_back_stage
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	$(TOP_BACK_ENV) $(TOP_OPENROAD) flow/fcu_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
+	$(TOP_BACK_ENV) $(3) $(TOP_OPENROAD) flow/fcu_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
 endef
 
 # ============================================================================
@@ -153,13 +155,42 @@ $(TOP)/4_2_repair.odb: $(TOP)/4_1_cts.odb flow/fcu_top/repair.tcl $(TOP_BACK_TCL
 
 # The global route runs in an offscreen GUI session, which saves the
 # congestion map.
-$(TOP)/5_1_grt.odb: $(TOP)/4_2_repair.odb flow/fcu_top/grt.tcl $(TOP_BACK_TCL)
+# Hold to and from the register port, one corner a session, then hold in
+# mode shift
+$(TOP)/4_3_hold_fast.odb: $(TOP)/4_2_repair.odb flow/fcu_top/hold.tcl $(TOP_BACK_TCL)
+	$(call top_back_stage,hold,4_3_hold_fast,HOLD_MODE=func FCU_CORNERS=fast HOLD_INPUT=4_2_repair.odb HOLD_OUTPUT=4_3_hold_fast.odb)
+
+$(TOP)/4_4_hold_slow.odb: $(TOP)/4_3_hold_fast.odb flow/fcu_top/hold.tcl $(TOP_BACK_TCL)
+	$(call top_back_stage,hold,4_4_hold_slow,HOLD_MODE=func FCU_CORNERS=slow HOLD_INPUT=4_3_hold_fast.odb HOLD_OUTPUT=4_4_hold_slow.odb)
+
+$(TOP)/4_5_hold_shift.odb: $(TOP)/4_4_hold_slow.odb flow/fcu_top/hold.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
+	$(call top_back_stage,hold,4_5_hold_shift,HOLD_MODE=shift HOLD_INPUT=4_4_hold_slow.odb HOLD_OUTPUT=4_5_hold_shift.odb)
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_5_hold_shift.odb flow/fcu_top/grt.tcl $(TOP_BACK_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_FILE=runs/fcu_top_grt_congestion.png \
 	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/fcu_top/route.tcl $(TOP_BACK_TCL)
 	$(call top_back_stage,route,5_2_route)
+
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/fcu_top/final.tcl $(TOP_BACK_TCL)
+	$(call top_back_stage,final,6_final)
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+# GDS: the standard cells' and the partition's layouts are merged in. The
+# fakeram views are abstracts with no layout, so their cells stay empty.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(PORT)/6_final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	    --output $(TOP)/klayout.lyt --reference-dir $(TOP) \
+	    --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach tag,$(subst VT,,$(TOP_VT)),$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	    $(KIT)/lef/fakeram7_256x32.lef $(KIT)/lef/fakeram7_128x64.lef $(PORT_VIEWS)/fcu_port.lef
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=fcu_top -rd in_def=$(TOP)/6_final.def \
+	    -rd in_files="$(foreach tag,$(subst VT,,$(TOP_VT)),$(KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(PORT)/6_final.gds" \
+	    -rd seal_file="" -rd layer_map="" -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log
+	! grep -q "ERROR" $(TOP)/logs/6_gds.log
 
 # ============================================================================
 # Sign-off's early checks and the picture

@@ -7,7 +7,9 @@ set build      $::env(TOP_BUILD)
 set port_views $::env(PORT_VIEWS)
 set func_sdc   constraints/fcu_top_func.sdc
 set shift_sdc  constraints/fcu_top_shift.sdc
-set corners    {slow fast}
+# Both corners, or the one corner that FCU_CORNERS names for a stage that
+# must time a divided clock with its own corner's latency
+set corners    [expr {[info exists ::env(FCU_CORNERS)] ? $::env(FCU_CORNERS) : {slow fast}}]
 
 # Ports and pins with no port delay or clocked path in mode func: the
 # asynchronous resets and the partitions' reset pins, which set_max_delay
@@ -21,11 +23,14 @@ set exempt_ports {core_rst_n cfg_rst_n rx_lane_rst_n_* u_port_*/core_rst_n u_por
 
 # Distances in um. Each is a whole number of sites (0.054 um) across or of
 # rows (0.27 um) up, so that partitions and SRAMs land on the row grid.
+# The west margin holds the port buffers of both cell bus ends, 320 beside
+# each partition's bus pins: at 4.32 um their wires overflowed the global
+# route by 42,241 (run record fcu_top_cts_grt).
 set site_width    0.054
 set row_height    0.270
 set core_margin   1.080
 set edge_margin   5.400
-set west_margin   4.320
+set west_margin   10.800
 set channel       10.800
 set column        11.880
 set spine_height  70.200

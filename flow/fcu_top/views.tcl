@@ -32,3 +32,13 @@ proc macro_instances {master_name} {
     }
     return $found
 }
+
+# The func SDC for the flow's own stages. scan_en is held low there by case
+# analysis, so buffering and repair would skip its net, which reaches every
+# scan flop. The flow frees it, so that its net is buffered and hold on the
+# scan inputs is repaired against the func clocks.
+proc read_flow_sdc {} {
+    global func_sdc
+    read_sdc_strict $func_sdc
+    unset_case_analysis [get_ports scan_en]
+}

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# shift_hold.tcl  fcu_port hold repair in mode shift
+# ----------------------------------------------------------------------------
+
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/common/regions.tcl
+source flow/fcu_port/legalize.tcl
+source flow/fcu_port/settings.tcl
+source flow/fcu_port/backend.tcl
+
+# In mode shift every register runs on test_clk, so a path from a lane tree
+# into the core tree sees the difference of the two insertions (about
+# 100 ps) as skew. Mode func has no hold check there. OpenSTA cannot replace
+# the func SDC's reference-pin port delays, so this mode has a session of
+# its own.
+read_kit {slow fast}
+read_db $build/4_1_cts.odb
+set ::clock_tree_built 1
+read_sdc_strict $shift_sdc
+kit_parasitics
+kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# The first sign-off found these paths 12 ps worse than the estimate here.
+# A further 5% on clock paths only widens the gap between two trees and
+# leaves paths within one tree alike, since the common part of the clock
+# path is removed from each check.
+set_timing_derate -early -clock -cell_delay -net_delay 0.90
+set_timing_derate -late  -clock -cell_delay -net_delay 1.10
+
+# A path from or to a port has no common clock path to remove, so the
+# further derate would count on it in full (1,400 buffers, mostly at SE
+# pins, and 101 overflow at global route). Those paths keep the repair of
+# the func stages, where scan_en is timed too.
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+legalize 4_2_shift
+optimize_mirroring
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+check_placement -verbose
+global_connect
+stage_verdict shift_hold
+write_db $build/4_2_shift.odb

@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# abstract.tcl  fcu_top abstract LEF and Liberty for one corner
+# ----------------------------------------------------------------------------
+
+source flow/fcu_top/views.tcl
+
+# One corner a session, because with several loaded every view gets the
+# slow corner's clock-to-output. The SDC leaves out its driving cells here,
+# since write_timing_model would count them into every arc.
+set corner $::env(VIEW_CORNER)
+set ::env(FCU_VIEWS) 1
+
+read_top_views
+read_db $build/6_final.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+
+file mkdir $build/views
+write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+}

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff_all.sh  every level to GDS, sign-off and own checks
+# ----------------------------------------------------------------------------
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_all
+passed=0
+failed=0
+
+# step NAME COMMAND...: runs one step, logs it and counts the outcome
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    if "$@" >"build/signoff_all/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name  ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name  ($((SECONDS - started)) s), last lines of build/signoff_all/$name.log:"
+        tail -n 15 "build/signoff_all/$name.log"
+    fi
+}
+
+# Layouts
+step build make signoff-build
+
+# The command on each level
+step signoff_fcu_port make signoff-port
+step signoff_fcu_top make signoff-top
+
+# Own checks
+step scan_shift_fcu_port make port-scan-shift
+step scan_shift_fcu_top make top-scan-shift
+step reset_sim_final make reset-sim-final
+step flat_timing make flat-timing
+step gray_report make gray-report
+step clock_report make clock-report
+step slvt_share make slvt-share-final
+step ir_sum make ir-sum
+
+# Hand-off views
+step handoff make handoff
+
+echo "$passed passed, $failed failed"
+grep -h "^SIGNOFF" build/signoff_all/signoff_fcu_*.log 2>/dev/null
+[ "$failed" -eq 0 ]
