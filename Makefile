@@ -130,7 +130,7 @@ $(PORT)/5_1_grt.odb: $(PORT)/4_2_shift.odb flow/fcu_port/grt.tcl $(PORT_BACK)
 $(PORT)/5_2_route.odb: $(PORT)/5_1_grt.odb flow/fcu_port/route.tcl $(PORT_BACK)
 	$(call port_pinned_stage,route,5_2_route)
 
-$(PORT)/6_final.odb: $(PORT)/5_2_route.odb flow/fcu_port/final.tcl $(PORT_BACK)
+$(PORT)/6_final.odb $(PORT)/6_final.def $(PORT)/6_final.v &: $(PORT)/5_2_route.odb flow/fcu_port/final.tcl $(PORT_BACK)
 	$(call port_pinned_stage,final,6_final)
 
 # Hold in mode shift and the scan_mode net, repaired on the routed wires.
@@ -138,8 +138,6 @@ $(PORT)/6_final.odb: $(PORT)/5_2_route.odb flow/fcu_port/final.tcl $(PORT_BACK)
 # stops with DRT-1231 (runs/fcu_port_route_eb16.rst, section 5.2).
 $(PORT)/5_3_eco.odb: $(PORT)/5_2_route.odb flow/fcu_port/eco.tcl $(PORT_BACK) constraints/fcu_port_shift.sdc
 	$(call port_pinned_stage,eco,5_3_eco)
-
-$(PORT)/6_final.def $(PORT)/6_final.v: $(PORT)/6_final.odb
 
 # GDS
 # KLayout finds the LEF files relative to the DEF's folder, so the technology
@@ -258,4 +256,4 @@ slvt-share-bad: $(PORT)/3_2_place.odb
 include flow/model.mk
 include flow/flat.mk
 include flow/signoff.mk
--include flow/scan.mk
+include flow/scan.mk

@@ -280,17 +280,21 @@ quarter of the tracks for the spine logic and the SRAM pins.
 ---------------
 
 With four partitions of width W = 81.486 um in a row, three 10.8 um channels,
-a 10.8 um west margin for the cell bus port buffers and the 11.88 um east
+a 10.8 um west margin for the cell bus port buffers and a 23.976 um east
 column for the cell bus turn, and two partition rows of height 81.54 um
 around the 70.2 um spine with 5.4 um edge margins, the die is
 
-   width  = 10.800 + 3 x (81.486 + 10.800) + 81.486 + 11.880 = 381.024 um
+   width  = 10.800 + 3 x (81.486 + 10.800) + 81.486 + 23.976 = 393.120 um
    height = 2 x 5.400 + 2 x 81.540 + 70.200 = 244.080 um
 
 Each value is a whole number of sites or rows. The west margin holds 320
 port buffers at each end of the cell bus, each on the track of the
-partition pin that it serves. A 4.32 um margin overflowed the global route by
-42,241 there (run record `fcu_top_cts_grt`).
+partition pin that it serves. With a 4.32 um margin the global route
+overflowed by 42,241 there (run record `fcu_top_cts_grt`). The east column
+carries the 320 nets of the turn upright for about 155 um. They leave the
+partitions on M4 and M6, so the router runs them on M5 and M7 and leaves M3
+to the cells. With the planned 12 um column that overflowed M7 by about
+28,500 (run record `fcu_top_route`), so the column is twice as wide.
 
 7.7.1 Planned size against measured
 -----------------------------------

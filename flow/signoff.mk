@@ -16,7 +16,7 @@ signoff:
 	scripts/signoff_all.sh
 
 signoff-build:
-	$(MAKE) port-gds port-views port-final-timing PORT_VIEW_DB=6_final.odb
+	$(MAKE) port-gds port-views PORT_VIEW_DB=6_final.odb
 	$(MAKE) top-gds
 
 signoff-port:

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# scan_shift.sh  Shift patterns through every fcu_port scan chain
+# scan_shift.sh  Shift patterns through every scan chain of a netlist
 # ----------------------------------------------------------------------------
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
 netlist=${1:-}
+port_netlist=${2:-}
 if [ -z "$netlist" ]; then
-    echo "usage: scripts/scan_shift.sh NETLIST" >&2
+    echo "usage: scripts/scan_shift.sh NETLIST [PARTITION_NETLIST]" >&2
     exit 2
 fi
 
@@ -18,7 +19,18 @@ fail() {
 }
 
 [ -f "$netlist" ] || fail "missing $netlist"
-out=build/scan_shift/$(basename "$netlist" .v)
+
+# A second netlist makes the first one the top, whose partitions it supplies
+if [ -n "$port_netlist" ]; then
+    [ -f "$port_netlist" ] || fail "missing $port_netlist"
+    dut=fcu_top
+    chains=8
+    out=build/scan_shift/fcu_top_$(basename "$netlist" .v)
+else
+    dut=fcu_port
+    chains=4
+    out=build/scan_shift/$(basename "$netlist" .v)
+fi
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -27,100 +39,160 @@ mkdir -p "$out"
 # ============================================================================
 
 # The kit ships Verilog for RVT only, so renamed copies stand in for the LVT
-# cells, beside the primitives that both share. Every register output gets 10 ps of delay, because the models have
-# none and a register deeper in the clock tree would otherwise take its
-# neighbour's new value in the same shift.
+# cells, beside the primitives that both share. Every register output gets
+# 10 ps of delay, because the models have none and a register deeper in the
+# clock tree would otherwise take its neighbour's new value in the same shift.
+#
+# Two parts of the register models are left out to shorten the run. The gates
+# that feed only the timing checks go, because Icarus ignores the checks.
+# The detector of an unknown clock edge is tied off, because every register
+# is clocked from test_clk here and the detector nearly doubled the work of
+# each clock edge.
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 kit_models=("$kit"/asap7sc7p5t_*_RVT_*.v)
 [ -f "${kit_models[0]}" ] || fail "no cell models in $kit"
 register_delay='s/^\(\s*\)buf (\(QN\?\), /\1buf #0.01 (\2, /'
+timing_gates='/\/\/ Additional timing gates/,/^\s*specify/{/^\s*\(not\|and\|or\) (/d}'
+clock_detector='s/^\(\s*\)altos_dff_err (\(\w*\), .*);/\1assign \2 = 1'\''b0;/'
 {
     echo '`timescale 1ns/1ps'
-    cat "${kit_models[@]}" | sed -e "$register_delay"
+    cat "${kit_models[@]}" | sed -e "$register_delay" -e "$timing_gates" -e "$clock_detector"
 } >"$out/cells_R.v"
 {
     echo '`timescale 1ns/1ps'
-    sed -n '/^module /,/^endmodule/p' "${kit_models[@]}" | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" -e "$register_delay"
+    sed -n '/^module /,/^endmodule/p' "${kit_models[@]}" |
+        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" -e "$register_delay" -e "$timing_gates" -e "$clock_detector"
 } >"$out/cells_L.v"
+sources=("$out/cells_R.v" "$out/cells_L.v" "$netlist")
+
+# ============================================================================
+# Chain lengths
+# ============================================================================
+
+# Expected lengths come from the netlists: every scan register sits on
+# exactly one chain, and lockup latches add no cycle.
+scan_registers() {
+    grep -cE '^\s*SDFH' "$1"
+}
+
+registers=$(scan_registers "$netlist")
+[ "$registers" -gt 0 ] || fail "no scan registers in $netlist"
+cycles=3000
+
+# Top chain k holds all four chains of u_port_k and an eighth of the top's
+# own registers. The run is as long as such a chain plus 100 cycles of
+# margin and the 200 cycles that are compared.
+if [ "$dut" = fcu_top ]; then
+    grep -q '^module fcu_port\b' "$port_netlist" || fail "no module fcu_port in $port_netlist"
+    ! grep -q '^module fcu_port\b' "$netlist" || fail "$netlist defines fcu_port itself"
+    partitions=$(grep -cE '^\s*fcu_port\s' "$netlist")
+    [ "$partitions" -eq 8 ] || fail "$netlist places $partitions partitions, not 8"
+    port_registers=$(scan_registers "$port_netlist")
+    [ "$port_registers" -gt 0 ] || fail "no scan registers in $port_netlist"
+    top_registers=$registers
+    registers=$((top_registers + partitions * port_registers))
+    cycles=$((port_registers + (top_registers + chains - 1) / chains + 300))
+    sources+=("$port_netlist" model/sram/fakeram7_256x32.sv model/sram/fakeram7_128x64.sv)
+fi
+
+# ============================================================================
+# Port ties
+# ============================================================================
+
+# Every input of the design is tied from its own port list: scan mode and
+# scan enable high, resets released, functional clocks and data low.
+ports=$(awk -v dut="$dut" '
+    $1 == "module" && $2 == dut { inside = 1; next }
+    inside && $1 == "endmodule" { exit }
+    inside && $1 ~ /^(input|output|inout)$/ {
+        range = "-"
+        name = $2
+        if ($2 ~ /^\[/) { range = $2; name = $3 }
+        sub(/;$/, "", name)
+        print $1, range, name
+    }' "$netlist")
+[ -n "$ports" ] || fail "no port list of module $dut in $netlist"
+
+scan_range="[$((chains - 1)):0]"
+ties=()
+found=()
+while read -r direction range name; do
+    case "$name" in
+        test_clk) tie=test_clk ;;
+        scan_in | scan_out)
+            [ "$range" = "$scan_range" ] || fail "$name of $dut is $range wide, not $scan_range"
+            tie=$name
+            ;;
+        scan_mode | scan_en) tie="1'b1" ;;
+        *)
+            if [ "$direction" != input ]; then
+                tie=""
+            elif [[ $name == *rst_n* ]]; then
+                tie="'1"
+            else
+                tie="'0"
+            fi
+            ;;
+    esac
+    case "$name" in
+        test_clk | scan_in | scan_out | scan_mode | scan_en) found+=("$name") ;;
+    esac
+    ties+=("$(printf '    .%-24s (%s)' "$name" "$tie")")
+done <<<"$ports"
+[ "${#found[@]}" -eq 5 ] || fail "$dut lacks some of test_clk, scan_mode, scan_en, scan_in and scan_out"
+connections=$(printf '%s,\n' "${ties[@]}")
+connections=${connections%,}
 
 # ============================================================================
 # Testbench
 # ============================================================================
 
-# Expected chain lengths come from the netlist: every scan register sits on
-# exactly one chain.
-registers=$(grep -cE '^\s*SDFH' "$netlist")
-[ "$registers" -gt 0 ] || fail "no scan registers in $netlist"
-
 cat >"$out/scan_shift_tb.sv" <<EOF
 \`timescale 1ns/1ps
 module scan_shift_tb;
-  localparam int CHAINS = 4;
-  localparam int CYCLES = 3000;
+  localparam int CHAINS = $chains;
+  localparam int CYCLES = $cycles;
   localparam int REGISTERS = $registers;
 
-  logic       test_clk = 1'b0;
-  logic [3:0] scan_in = '0;
-  wire  [3:0] scan_out;
-  logic       pattern [CHAINS][CYCLES];
-  logic       observed [CHAINS][CYCLES];
-  int         total = 0;
-  int         failures = 0;
+  logic              test_clk = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
+  logic              pattern [CHAINS][CYCLES];
+  logic              observed [CHAINS][CYCLES];
+  int                total = 0;
+  int                failures = 0;
 
-  fcu_port dut (
-    .test_clk        (test_clk),
-    .scan_mode       (1'b1),
-    .scan_en         (1'b1),
-    .scan_in         (scan_in),
-    .scan_out        (scan_out),
-    .core_clk        (1'b0),
-    .core_rst_n      (1'b1),
-    .rx_lane_clk_0   (1'b0),
-    .rx_lane_clk_1   (1'b0),
-    .rx_lane_clk_2   (1'b0),
-    .rx_lane_clk_3   (1'b0),
-    .rx_lane_rst_n_0 (1'b1),
-    .rx_lane_rst_n_1 (1'b1),
-    .rx_lane_rst_n_2 (1'b1),
-    .rx_lane_rst_n_3 (1'b1),
-    .rx_lane_valid_0 (1'b0),
-    .rx_lane_valid_1 (1'b0),
-    .rx_lane_valid_2 (1'b0),
-    .rx_lane_valid_3 (1'b0),
-    .rx_lane_data_0  ('0),
-    .rx_lane_data_1  ('0),
-    .rx_lane_data_2  ('0),
-    .rx_lane_data_3  ('0),
-    .tx_ready_0      (1'b0),
-    .tx_ready_1      (1'b0),
-    .cell_in         ('0),
-    .upd_ready_0     (1'b0),
-    .upd_ready_1     (1'b0),
-    .hpq_ready_0     (1'b0),
-    .hpq_ready_1     (1'b0),
-    .bc_valid_0      (1'b0),
-    .bc_valid_1      (1'b0),
-    .bc_data         ('0),
-    .cfg_link_enable ('0),
-    .cfg_token_interval ('0),
-    .cfg_clear_counters (1'b0)
+  $dut dut (
+$connections
   );
 
   always #5 test_clk = ~test_clk;
 
   // Each chain gets its own pseudo-random pattern, driven after the falling
-  // edge and observed just before the rising edge.
+  // edge and observed just before the rising edge. The pattern changes level
+  // on about one cycle in 16 and at least every 24 cycles. Few changes keep
+  // the logic behind the registers quiet, which shortens the run, and every
+  // window of 200 compared cycles still holds at least 8 of them.
   initial begin
     logic [31:0] lfsr [CHAINS];
+    logic        level [CHAINS];
+    int          run [CHAINS];
     for (int chain = 0; chain < CHAINS; chain++) begin
       lfsr[chain] = 32'h1234_5678 ^ (chain * 32'h0101_0101);
+      level[chain] = 1'b0;
+      run[chain] = 0;
     end
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge test_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
-        pattern[chain][cycle] = lfsr[chain][0];
-        scan_in[chain] = lfsr[chain][0];
+        run[chain]++;
+        if (lfsr[chain][3:0] == 4'd0 || run[chain] == 24) begin
+          level[chain] = ~level[chain];
+          run[chain] = 0;
+        end
+        pattern[chain][cycle] = level[chain];
+        scan_in[chain] = level[chain];
       end
       #4;
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -173,7 +245,7 @@ EOF
 
 timeout "${SCAN_SHIFT_COMPILE_SECONDS:-900}" \
     iverilog -g2012 -s scan_shift_tb -o "$out/sim.vvp" \
-    "$out/cells_R.v" "$out/cells_L.v" "$netlist" "$out/scan_shift_tb.sv" >"$out/compile.log" 2>&1
+    "${sources[@]}" "$out/scan_shift_tb.sv" >"$out/compile.log" 2>&1
 status=$?
 [ "$status" -eq 124 ] && fail "compile timeout, see $out/compile.log"
 [ "$status" -eq 0 ] || fail "compile error, see $out/compile.log"

@@ -74,6 +74,16 @@ name  = "fakeram7_128x64"
 model = ["model/sram/fakeram7_128x64.sv"]
 
 # ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n", "rx_lane_rst_n_*"]
+modes  = ["func"]
+reason = "raw resets from outside, asynchronous to every clock, each into the reset synchronizer of its domain here or in a partition"
+
+# ============================================================================
 # Inserted logic
 # ============================================================================
 

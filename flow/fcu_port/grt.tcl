@@ -36,8 +36,10 @@ global_route -congestion_iterations 30 -verbose \
 # Repair on routed wires
 # ============================================================================
 
+# Sign-off's extracted wires gave up to 18 ps more slew than this estimate
+# (338 ps against the SDC's 320 ps), so slew and capacitance keep a margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 legalize 5_1_grt
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt

@@ -23,17 +23,20 @@ kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_estimate_layer
 
-# The first sign-off found these paths 12 ps worse than the estimate here.
-# A further 5% on clock paths only widens the gap between two trees and
-# leaves paths within one tree alike, since the common part of the clock
-# path is removed from each check.
+# Every path first, scan_en to the SE pins among them
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# The first sign-off found the paths between two trees 12 ps worse than the
+# estimate here. A further 5% on clock paths only widens the gap between
+# two trees and leaves paths within one tree alike, since the common part
+# of the clock path is removed from each check. A path from or to a port
+# has no common part, so the further derate would count on it in full
+# (1,400 buffers, mostly at SE pins, and 101 overflow at global route):
+# those paths keep the first repair.
 set_timing_derate -early -clock -cell_delay -net_delay 0.90
 set_timing_derate -late  -clock -cell_delay -net_delay 1.10
-
-# A path from or to a port has no common clock path to remove, so the
-# further derate would count on it in full (1,400 buffers, mostly at SE
-# pins, and 101 overflow at global route). Those paths keep the repair of
-# the func stages, where scan_en is timed too.
 set_false_path -hold -from [all_inputs]
 set_false_path -hold -to [all_outputs]
 

@@ -20,10 +20,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Platform layer adjustment
 set_global_routing_layer_adjustment $signal_layers 0.25
 
-# Each extra iteration takes 25 to 50 s here, so they are limited to 15.
+# Each extra iteration takes 25 to 50 s here, so they are limited to 25.
 # The route is kept when it overflows, so that the congestion map and the
 # per-layer table in the log show where. Detailed routing refuses it then.
-global_route -congestion_iterations 15 \
+global_route -congestion_iterations 25 \
     -congestion_report_file $build/reports/5_1_grt_congestion.rpt \
     -allow_congestion -verbose
 
@@ -31,14 +31,15 @@ global_route -congestion_iterations 15 \
 # Repair on the routed estimate
 # ============================================================================
 
-# Slew and setup first, then hold at both corners with the register port's
-# clocks left out, as in the repair stage, for the rest of the stage. Moved
-# and new cells are routed again incrementally.
+# Setup first, then hold at both corners with the register port's clocks
+# left out, as in the repair stage, for the rest of the stage. Moved and
+# new cells are routed again incrementally. Slew was repaired on placement
+# estimates: repair_design on the routed estimate had not finished its
+# first pass over 42,378 nets after 15 minutes.
 kit_dont_use
 estimate_parasitics -global_routing
 report_stage $build/reports/5_1_grt_before_repair.rpt
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 set_false_path -hold -to   [get_clocks {cfg_clk cfg_clk_out}]
 set_false_path -hold -from [get_clocks {cfg_clk cfg_clk_out}]

@@ -174,10 +174,8 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_5_hold_shift.odb flow/fcu_top/grt.tcl $(TOP_BACK_TC
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/fcu_top/route.tcl $(TOP_BACK_TCL)
 	$(call top_back_stage,route,5_2_route)
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/fcu_top/final.tcl $(TOP_BACK_TCL)
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/fcu_top/final.tcl $(TOP_BACK_TCL)
 	$(call top_back_stage,final,6_final)
-
-$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 
 # GDS: the standard cells' and the partition's layouts are merged in. The
 # fakeram views are abstracts with no layout, so their cells stay empty.

@@ -25,14 +25,16 @@ set exempt_ports {core_rst_n cfg_rst_n rx_lane_rst_n_* u_port_*/core_rst_n u_por
 # rows (0.27 um) up, so that partitions and SRAMs land on the row grid.
 # The west margin holds the port buffers of both cell bus ends, 320 beside
 # each partition's bus pins: at 4.32 um their wires overflowed the global
-# route by 42,241 (run record fcu_top_cts_grt).
+# route by 42,241 (run record fcu_top_cts_grt). The east column carries
+# the 320 bus nets of the turn upright from u_port_3 to u_port_4, and at
+# 11.88 um its M5 and M7 overflowed by about 30,000.
 set site_width    0.054
 set row_height    0.270
 set core_margin   1.080
 set edge_margin   5.400
 set west_margin   10.800
 set channel       10.800
-set column        11.880
+set column        23.976
 set spine_height  70.200
 
 # ============================================================================
