@@ -130,13 +130,14 @@ $(PORT)/5_1_grt.odb: $(PORT)/4_2_shift.odb flow/fcu_port/grt.tcl $(PORT_BACK)
 $(PORT)/5_2_route.odb: $(PORT)/5_1_grt.odb flow/fcu_port/route.tcl $(PORT_BACK)
 	$(call port_pinned_stage,route,5_2_route)
 
-$(PORT)/6_final.odb $(PORT)/6_final.def $(PORT)/6_final.v &: $(PORT)/5_2_route.odb flow/fcu_port/final.tcl $(PORT_BACK)
+$(PORT)/6_final.odb $(PORT)/6_final.def $(PORT)/6_final.v &: $(PORT)/5_3_eco.odb flow/fcu_port/final.tcl $(PORT_BACK)
 	$(call port_pinned_stage,final,6_final)
 
-# Hold in mode shift and the scan_mode net, repaired on the routed wires.
-# The stage is not yet part of the chain to 6_final: its detailed route
-# stops with DRT-1231 (runs/fcu_port_route_eb16.rst, section 5.2).
-$(PORT)/5_3_eco.odb: $(PORT)/5_2_route.odb flow/fcu_port/eco.tcl $(PORT_BACK) constraints/fcu_port_shift.sdc
+# Last hold misses of mode shift, repaired on the routed wires by ECO
+$(PORT)/5_2_route.spef: $(PORT)/5_2_route.odb flow/fcu_port/extract.tcl
+	$(call port_pinned_stage,extract,5_2_extract)
+
+$(PORT)/5_3_eco.odb: $(PORT)/5_2_route.odb $(PORT)/5_2_route.spef flow/fcu_port/eco.tcl $(PORT_BACK) constraints/fcu_port_shift.sdc
 	$(call port_pinned_stage,eco,5_3_eco)
 
 # GDS

@@ -376,6 +376,11 @@ testbench runs the RTL of all eight partitions and prints
 to back) and `FIGURE cell_bus_cycles N`. The design review table
 (doc/design_review.rst) names the run that covers each finding.
 
+The RTL is frozen at commit 0175859. Every later RTL change needs a reason
+from a report, a review finding or a failing test, and is listed with it
+here. None has been made. From the freeze on, CI also runs the coverage
+check of both levels.
+
 The project's own scripts cover what the `signoff` command does not measure:
 scan shift through every chain, the four-state reset simulation, flat timing of
 the whole hierarchy, clock insertion and skew per clock, the per-bus Gray

@@ -28,6 +28,10 @@ fcu_port_route_eb16    fcu_port    routed,       +26.9     0         -40.0   0  
                                    sign-off      core_clk            shift             markers        core 6,297 um2
 fcu_top_cts_grt        fcu_top     global        -3153.8   -3709506  -297.0  42,241    n/a    4,772 um2 cells,
                                    route         core_clk            fast                      core 90,087 um2
+fcu_port_signoff_eco   fcu_port    routed, ECO,  -5.0      -75.9     +5.9    0         0      4,266 um2 cells,
+                                   sign-off      core_clk            shift             markers        core 6,297 um2
+fcu_top_route          fcu_top     global        n/a       n/a       n/a     4,312     n/a    n/a,
+                                   route                                                       die 393.1 x 244.1 um
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -38,3 +42,8 @@ partition's first placement at depth 8 (-151.9 ps before the message builders
 moved to the spine band) and the top's first placement with the partition's
 pre-tree views (-1,911.7 ps from a 2.1 ns clock arc in the views) are recorded
 in the sections on problems of the two run records.
+
+Run `fcu_top_route` widened the west margin and the east column, rebuilt the
+top's clock roots and repaired hold in four sessions. Its global route was
+stopped in the repair that follows it, so its timing on the routed estimate
+is given only as the hold misses that the repair found.

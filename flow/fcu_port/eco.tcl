@@ -23,21 +23,23 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The repairs work on placement estimates, because the resizer cannot build
-# its trees from the global routes of a detailed-routed database (RSZ-0074).
+# Hold is judged on wires extracted from the routed database, since the
+# estimates that the earlier stages repaired against read up to 12 ps
+# better than sign-off. The extraction runs in a session of its own
+# (extract.tcl): with it in this session, the detailed router below laid
+# new wires for every net over the old ones.
+read_spef $build/5_2_route.spef
 global_route -start_incremental
-estimate_parasitics -placement
 
 # ============================================================================
 # Edits
 # ============================================================================
 
-# In mode shift every register runs on test_clk, so a path between a lane
-# tree and the core tree sees the 100 ps between their insertions as skew.
-# Mode func has no hold check there, so only this mode repairs it.
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-
-# scan_mode has its buffers from the scan stage (buffer_scan_mode).
+# Hold in mode shift, the only check that the routed partition missed
+# (2 endpoints at FF, -2.5 ps, from upd_ready_0).
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+report_worst_slack -min -digits 1
 
 # ============================================================================
 # Placement of the new cells
@@ -80,10 +82,39 @@ global_route -end_incremental
 # Routing
 # ============================================================================
 
-detailed_route \
-    -output_drc $build/reports/5_3_eco_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -verbose 1
+# The router can stop on a pin without an access point on a net that the
+# edits did not touch (DRT-1231). The wires of every net on that pin's cell
+# are removed and the route is run again.
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
+                     -droute_end_iter $route_iterations -verbose 1} message]} {
+        break
+    }
+    puts "detailed route attempt $attempt: $message"
+    set log [open $build/logs/5_3_eco.log]
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $pins] || $attempt == 4} {
+        error $message
+    }
+    foreach {match pin} $pins {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "no instance for $pin"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
 
 set markers 0
 set category [$block findMarkerCategory DRC]

@@ -17,40 +17,44 @@ register port).
 
 ![fcu_top placed](doc/fcu_top_placed.png)
 
-The top after detailed placement (run `fcu_top_place_units`), 374.5 by
-244.1 um: the eight partitions in two rows, the north row R0 and the south
-row R180, and the spine between them with the ten SRAMs in one row and the
-top's own logic around them.
+The top after detailed placement in its first floorplan (run
+`fcu_top_place_units`), 374.5 by 244.1 um: the eight partitions in two rows,
+the north row R0 and the south row R180, and the spine between them with the
+ten SRAMs in one row and the top's own logic around them. The die is now
+393.1 um wide, with a wider west margin and east column (specification,
+section 7.7).
 
-**Status: not signed off.** The RTL and both testbenches pass, with
-coverage and mutants above their bars at both levels. The partition is routed
-and streamed to GDS, and its whole `signoff` run fails only on hold in mode
-`shift`, the slew of the `scan_mode` net and the missing run record. The top
-has its clock trees and a global route that overflows at the cell bus entry,
-so its layout, power and deck checks are open. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 0175859 and both
+testbenches pass, with coverage and mutants above their bars at both levels.
+The partition is routed, streamed to GDS and judged by a whole `signoff`
+run, which passes every check but setup in mode func, 5.0 ps short at the
+slow corner on 50 paths from `upd_ready_0` (run record
+`fcu_port_signoff_eco`). The top has its clock trees, hold repair in both
+modes and a global route that still overflows by 4,312, so its detailed
+route, GDS and sign-off are open (run record `fcu_top_route`). Open items
+stand in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run that made it. Placed timing is at the slow corner
-(SS, 0.63 V, 100 C) with the 5% derate and the setup uncertainties, on ideal
-clocks and estimated wires.
+Each figure names the run that made it. Timing is at the slow corner (SS,
+0.63 V, 100 C) unless a fast-corner (FF) figure is named, with the 5% derate
+and the uncertainties of the specification. Routed figures are the
+`signoff` command's, on extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `fcu_port` setup, all clocks, routed | met at SS | core_clk +26.9 ps, TNS 0 | `fcu_port_route_eb16`, sign-off (commit 38ad465) |
-| `fcu_port` hold, mode func | met at SS and FF | +23.4 ps SS, +7.8 ps FF | same |
-| `fcu_port` hold, mode shift | met | -40.0 ps SS, -22.4 ps FF (open) | same |
-| `fcu_port` slew, capacitance, fanout | Liberty and SDC | 19 `scan_mode` pins at 338.3 ps against 320 ps (open) | same |
-| `fcu_port` routing and DRC | no marker beyond a stock block's | 0 router markers, 0 DRC markers outside the stock rules | same |
-| `fcu_port` static IR drop | 0.5% share of 2.5% | 0.353% | same |
-| `fcu_port` clock trees | core 250 ps, lane 280 ps from the pin | core 200 to 249 ps, lanes 116 to 155 ps at SS | `fcu_port_route_eb16` |
-| `fcu_port` cells | about 24,000 | 24,504 synthesized, 29,018 routed with tree, hold and port buffers | same |
-| `fcu_top` core_clk setup | met at SS | +9.8 ps after the tree and repair; -3,153.8 ps on the overflowing global route (open) | `fcu_top_cts_grt` |
-| `fcu_top` core_clk insertion and skew, flat | 600 ps, 100 ps | 543 ps, about 70 ps | `fcu_top_cts_grt` |
-| lane clock insertion, flat | 350 ps | 171 ps with the derate | `fcu_top_cts_grt` |
-| `cfg_clk` insertion | 420 ps | 847 ps (open) | `fcu_top_cts_grt` |
-| `fcu_top` global route overflow | 0 | 42,241, almost all at the west cell bus entry (open) | `fcu_top_cts_grt` |
+| `fcu_port` setup, routed | met at SS | -5.0 ps in mode func, 50 endpoints (open) | `fcu_port_signoff_eco` |
+| `fcu_port` hold, routed | met at SS and FF | func +33.3 ps SS, +11.2 ps FF; shift +22.9 ps SS, +5.9 ps FF | same |
+| `fcu_port` slew, capacitance, fanout | Liberty and SDC | met | same |
+| `fcu_port` routing, DRC and LVS | no marker beyond a stock block's | 0 router markers, 0 DRC markers outside the stock rules, LVS passes | same |
+| `fcu_port` static IR drop | 0.5% share of 2.5% | 0.357% | same |
+| `fcu_port` clock trees | core 250 ps, lane 280 ps from the pin | core 200 to 249 ps, lanes 116 to 155 ps at SS; core mean 214.8 ps routed | `fcu_port_route_eb16`, `fcu_port_signoff_eco` |
+| `fcu_port` cells | about 24,000 | 24,504 synthesized, 29,844 routed with tree, hold and port buffers | `fcu_port_signoff_eco` |
+| `fcu_top` core_clk insertion and skew, flat | 600 ps, 100 ps | top registers 513 ps mean, partition registers 517 ps mean, about 540 ps at most (tree stage) | `fcu_top_route` |
+| lane clock insertion, flat | 350 ps | 143 ps at the partition registers (tree stage) | `fcu_top_route` |
+| `cfg_clk` insertion | 420 ps | 409.8 ps with the slow corner loaded (tree stage) | `fcu_top_route` |
+| `fcu_top` global route overflow | 0 | 4,312 (M7 3,612, M6 695) (open) | `fcu_top_route` |
+| `fcu_top` setup, hold, layout and decks | met | not routed yet (open) | `signoff/pending` |
 | Gray pointer buses, per bus | 600 ps, spread 200 ps | 64 of 64 pass, worst 126.6 ps, spread 19.5 ps (before routing) | `scripts/gray_report.tcl` |
 | cell bus cycles, partition | exactly 2 | 2 | partition testbench, commit 414a0ff |
 | cell bus cycles, top | exactly 16 | 16 | top testbench, commit 1ca06dc |
@@ -59,8 +63,9 @@ clocks and estimated wires.
 | SLVT share, each level | 35% or less | 0% at both levels | `scripts/slvt_share.tcl` |
 | line and branch coverage | 90% | partition 100% and 100%; top 97.9% and 96.3% | `signoff --only coverage` |
 | mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | `signoff --only mutants` |
-| four-state reset simulation | no unknown control output | passes on RTL and synthesized netlists | `scripts/reset_sim.sh` |
-| scan shift | every chain | the partition's 4 chains pass on its final netlist | `scripts/scan_shift.sh` |
+| four-state reset simulation | no unknown control output | passes on RTL and synthesized netlists; fails on the partition's final netlist, where `scan_out` is unknown after reset (open) | `scripts/reset_sim.sh` |
+| scan shift | every chain | the partition's 4 chains on its final netlist; the top's 8 chains of 5,924 on its tree-stage netlist | `scripts/scan_shift.sh` |
+| summed static IR drop | 2.5% | partition 0.357%, top not measured (open) | `scripts/ir_sum.py` |
 | flat timing of the hierarchy | met in both modes | not run on routed data (open) | `scripts/flat_timing.tcl` |
 
 The top's own logic is larger than planned (29,659 placed cells against
@@ -74,10 +79,23 @@ cells, against the planned 209,000.
     bash .ci/run
 
 This runs `make ci`: the function checks of both levels through the `signoff`
-command (lock, design, bench and mutants), the partition flow through
-detailed placement with its timing gates, `signoff run --early` on the placed
-partition and on the top's synthesized netlist, and the floorplan check. It
-takes about 15 minutes on 15 cores.
+command (lock, design, bench, coverage and mutants), the partition flow
+through detailed placement with its timing gates, `signoff run --early` on
+the placed partition and on the top's synthesized netlist, and the floorplan
+check. It takes about 15 minutes on 15 cores.
+
+## Sign-off
+
+`make signoff` (`scripts/signoff_all.sh`) rebuilds both levels to GDS from
+the committed files, runs `signoff` on `fcu_port` and then on `fcu_top`, and
+then the project's own checks: scan shift through every chain of both
+levels, the four-state reset simulation on the final netlists, flat timing
+of the hierarchy in both modes at SS and FF, the Gray bus and clock reports,
+the SLVT share and the summed IR drop. A failing step does not stop the later
+ones. It takes hours and runs outside CI. `make handoff` collects each
+level's GDS, LEF, Liberty for each corner, final netlist, SPEF for each
+corner and both SDC files under `build/handoff`. Only SIGNOFF PASS at every
+level, with those checks passing, signs the design off.
 
 ## Tools
 
@@ -98,19 +116,20 @@ Verilog and, for `make model`, rumur (Debian package `rumur`).
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface, design review, protocol check |
 | `runs/` | run records and pictures |
-| `scripts/` | CI, floorplan check, reset simulation, SLVT share |
+| `scripts/` | CI, `make signoff`, floorplan check, reset simulation, scan shift, flat timing, Gray and clock reports, SLVT share, summed IR drop |
 
 ## Make targets
 
 | Target | Builds |
 |---|---|
 | `port-synth`, `port-floorplan`, `port-gpl`, `port-place`, `port-timing` | partition stages |
-| `port-views` | partition LEF and Liberty for each corner |
-| `port-check`, `port-early` | floorplan rules and early sign-off of the placed partition |
-| `port-scan`, `port-cts`, `port-grt`, `port-route`, `port-final`, `port-gds`, `port-signoff` | partition back end and its whole sign-off run |
-| `top-synth`, `top-floorplan`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-early` | top stages and early sign-off |
+| `port-scan`, `port-cts`, `port-shift`, `port-grt`, `port-route`, `port-eco`, `port-final`, `port-gds` | partition back end, ECO included |
+| `port-views` | partition LEF and Liberty, one corner a session |
+| `port-check`, `port-early`, `port-signoff` | floorplan rules, early and whole sign-off of the partition |
+| `top-synth`, `top-floorplan`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-early` | top stages and early sign-off |
+| `signoff`, `signoff-port`, `signoff-top`, `handoff` | whole sign-off of every level and the hand-off views |
 | `flat-timing`, `gray-report`, `clock-report` | flat timing, Gray bus and clock reports of the hierarchy |
-| `reset-sim`, `slvt-share`, `port-scan-shift` | the project's own checks |
+| `reset-sim`, `reset-sim-final`, `slvt-share`, `port-scan-shift`, `top-scan-shift`, `ir-sum` | the project's own checks; each is seen to fail on a bad input through its `-bad` target or `flat-checks-bad` |
 | `model` | Murphi protocol models, outside CI |
 | `ci` | the landing checks |
 
