@@ -8,7 +8,7 @@ source flow/fcu_port/settings.tcl
 source flow/fcu_port/backend.tcl
 
 read_kit slow
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # Every gap in the rows is filled, so that the wells and rails run on
 set fill_masters {}

@@ -17,8 +17,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global route
 # ============================================================================
 
-# Platform layer adjustment
-set_global_routing_layer_adjustment $signal_layers 0.25
+# The cell bus runs straight on M4 and M6 through the channels and in the
+# spine, so those two keep more of their tracks than the platform's 0.25.
+# M7 loses a third of its tracks to the supply straps already.
+foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.10} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router counts M3 in the east column as room for the 320 upright nets
+# of the bus turn, then puts them on M5 and M7 next to their M4 and M6 pins
+# and overflows there, within 9 um of the partitions' edge (M7 overflow
+# 28,817 with the column at 24 um). With M3 blocked in the column, which
+# holds only tap cells, the route spreads across its width.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set east  0
+foreach inst [macro_instances $port_master] {
+    set east [expr {max($east, [[$inst getBBox] xMax])}]
+}
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M3] $east [$die yMin] [$die xMax] [$die yMax]
 
 # Each extra iteration takes 25 to 50 s here, so they are limited to 25.
 # The route is kept when it overflows, so that the congestion map and the
