@@ -17,12 +17,13 @@ register port).
 
 ![fcu_top placed](doc/fcu_top_placed.png)
 
-The top after detailed placement in its first floorplan (run
-`fcu_top_place_units`), 374.5 by 244.1 um: the eight partitions in two rows,
-the north row R0 and the south row R180, and the spine between them with the
-ten SRAMs in one row and the top's own logic around them. The die is now
-393.1 um wide, with a wider west margin and east column (specification,
-section 7.7).
+The top after detailed placement (run `fcu_top_route`), 393.1 by 244.1 um:
+the eight partitions in two rows, the north row R0 and the south row R180,
+and the spine between them with the ten SRAMs in one row and the top's own
+logic around them, coloured by unit (crossbar stage 1 green, banks yellow,
+sweep, merge and broadcast cyan, local state magenta, register port red).
+The cell bus port buffers stand in the 10.8 um west margin, and the bus
+turns south in the 24 um east column.
 
 **Status: not signed off.** The RTL is frozen at commit 0175859 and both
 testbenches pass, with coverage and mutants above their bars at both levels.
