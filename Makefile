@@ -6,6 +6,14 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# A source whose content is unchanged keeps the date that the content was
+# last recorded with, so that a new checkout of the same sources reruns no
+# stage.
+$(shell python3 scripts/stamp_sync.py >&2)
+ifneq ($(.SHELLSTATUS),0)
+$(error scripts/stamp_sync.py failed)
+endif
+
 FLOW_HOME   ?= /opt/orfs/flow
 THREADS     ?= 6
 EB_DEPTH    ?= 16
