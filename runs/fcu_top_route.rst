@@ -149,6 +149,11 @@ M7      904,158    86,360     9.6%    3,612
 Total   6,082,870  1,269,251  20.9%   4,312
 ======  =========  =========  ======  ========
 
+A last probe removed the supply straps on M7 over the column, where only
+tap cells stand. With two extra iterations the M7 overflow fell from 3,618
+to 2,666 and the total from 7,955 to 6,937, so the straps are part of the
+cause but not all of it. The grid was not changed.
+
 The M7 overflow stays in the east column, within about 15 um of the
 partitions' edge, and the M6 overflow lies where the cell bus crosses the
 channels between partitions at mid height. The congestion map of the
@@ -174,7 +179,9 @@ kind of spread on the routed estimate (top registers 45 to 395 ps).
 ======
 
 - Global route overflow 4,312 (M7 3,612, M6 695). Detailed routing, fill,
-  GDS and the top's sign-off were not run.
+  GDS and the top's sign-off were not run. Leaving the M7 straps off the
+  column and giving the router more room beside the partitions' bus pins are
+  the next trials.
 - The partitions' `core_clk` branch to `u_port_2` takes 569 ps on the
   global route's estimate, which breaks hold at the partitions' inputs by up
   to 541.7 ps. Its route (layer and detour) has not been read yet.

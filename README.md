@@ -30,10 +30,11 @@ testbenches pass, with coverage and mutants above their bars at both levels.
 The partition is routed, streamed to GDS and judged by a whole `signoff`
 run, which passes every check but setup in mode func, 5.0 ps short at the
 slow corner on 50 paths from `upd_ready_0` (run record
-`fcu_port_signoff_eco`). The top has its clock trees, hold repair in both
-modes and a global route that still overflows by 4,312, so its detailed
-route, GDS and sign-off are open (run record `fcu_top_route`). Open items
-stand in `signoff/pending`.
+`fcu_port_signoff_eco`). The project's reset simulation fails on that final
+netlist, where `scan_out` is unknown after reset. The top has its clock
+trees, hold repair in both modes and a global route that still overflows by
+4,312, so its detailed route, GDS and sign-off are open (run record
+`fcu_top_route`). Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -97,6 +98,11 @@ ones. It takes hours and runs outside CI. `make handoff` collects each
 level's GDS, LEF, Liberty for each corner, final netlist, SPEF for each
 corner and both SDC files under `build/handoff`. Only SIGNOFF PASS at every
 level, with those checks passing, signs the design off.
+
+Stages are judged by file dates. Before every `make`, `scripts/stamp_sync.py`
+gives each committed source whose content is unchanged the date recorded
+with that content in `build/source_stamps.tsv`, so a checkout laid anew over
+a kept `build/` reruns no stage.
 
 ## Tools
 
