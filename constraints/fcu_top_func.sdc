@@ -126,6 +126,22 @@ set_input_delay  {*}$core_outside -max 200 [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+# Each chain begins inside a partition on a lane register, whose lane clock
+# has no fixed phase to core_clk, so the period gives no bound there (-720
+# ps at the repair stage). The scan ports are bounded as the partition
+# bounds them, at 600 ps.
+set_max_delay 600 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 600 -ignore_clock_latency -to   [get_ports scan_out*]
+# A scan input has no hold relation to a lane clock or core_clk in this mode.
+set_false_path -hold -from [get_ports scan_in*]
+# Nor has a scan output.
+set_false_path -hold -to [get_ports scan_out*]
+# Between partitions a chain runs from one partition's scan_out, on
+# core_clk, into the next one's scan_in, whose first register is a lane
+# register (-523.7 ps at the repair stage). These pins are bounded the same
+# way and have no hold relation either.
+set_max_delay 600 -ignore_clock_latency -to [get_pins u_port_*/scan_in*]
+set_false_path -hold -to [get_pins u_port_*/scan_in*]
 
 # ============================================================================
 # Register port

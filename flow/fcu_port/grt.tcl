@@ -44,8 +44,11 @@ global_route -start_incremental
 legalize 5_1_grt
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
 
+# Setup keeps 10 ps more than the earlier stages: the detailed route of the
+# ECO moved a port path from upd_ready_0 by 23 ps against this estimate
+# (run record fcu_port_signoff_eco).
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+repair_timing -setup -repair_tns 100 -setup_margin [expr {$setup_margin + 10}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
 legalize 5_1_grt

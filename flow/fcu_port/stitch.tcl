@@ -262,6 +262,8 @@ proc drive_port {port_name net} {
 }
 
 set latch_master [$db findMaster $lockup_latch]
+set gate_master  [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 dict for {chain parts} $plan {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     set previous NULL
@@ -286,6 +288,18 @@ dict for {chain parts} $plan {
             }
         }
     }
+    # scan_out is held low while scan_mode is low, so that it is known after
+    # reset in mode func. The chains end on data registers, which have no
+    # reset, and the four-state reset simulation of the final netlist met an
+    # unknown scan_out without this gate.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode_net
+    set net [odb::dbNet_create $block scan_out_gate_${chain}_y]
+    [$gate findITerm Y] connect $net
+    lassign [center $previous] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     drive_port scan_out\[$chain\] $net
 }
 

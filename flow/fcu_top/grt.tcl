@@ -19,8 +19,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The cell bus runs straight on M4 and M6 through the channels and in the
 # spine, so those two keep more of their tracks than the platform's 0.25.
-# M7 loses a third of its tracks to the supply straps already.
-foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.15 M7 0.10} {
+# M6 and M7 keep all of theirs: the bus is pinned on M6 at the partitions'
+# sides, and the bus turn in the east column needs M7, whose straps the
+# supply stage leaves out there. With 0.15 and 0.10 a probe with two extra
+# iterations overflowed by 6,937, with 0 and 0 by 2,438.
+foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.15 M5 0.25 M6 0.0 M7 0.0} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -37,10 +40,16 @@ foreach inst [macro_instances $port_master] {
 }
 odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M3] $east [$die yMin] [$die xMax] [$die yMax]
 
-# Each extra iteration takes 25 to 50 s here, so they are limited to 25.
-# The route is kept when it overflows, so that the congestion map and the
-# per-layer table in the log show where. Detailed routing refuses it then.
-global_route -congestion_iterations 25 \
+# The extra iterations are limited to 5. Twenty-five of them brought the
+# overflow from 1,106 to 944 but sent nets round the spine on long detours:
+# one register path read -1,518 ps on that estimate against -161 ps after 5
+# (the same path +16.5 ps after 2). The overflow left is on M6 in the
+# channels, where the straight bus meets the cell grid, and on M7 beside
+# the partitions in the east column, where the layer assignment stacks the
+# bus on M7 while M5 in the same cells has room. The detailed router takes
+# it from there. The route is kept when it overflows, so that the
+# congestion map and the per-layer table in the log show where.
+global_route -congestion_iterations 5 \
     -congestion_report_file $build/reports/5_1_grt_congestion.rpt \
     -allow_congestion -verbose
 
@@ -57,7 +66,7 @@ kit_dont_use
 estimate_parasitics -global_routing
 report_stage $build/reports/5_1_grt_before_repair.rpt
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 set_false_path -hold -to   [get_clocks {cfg_clk cfg_clk_out}]
 set_false_path -hold -from [get_clocks {cfg_clk cfg_clk_out}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10

@@ -64,6 +64,85 @@ add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
+# ============================================================================
+# Cell bus column
+# ============================================================================
+
+# The column east of the partitions holds only tap cells, which draw from
+# the M1 and M2 rails and the M5 and M6 straps that run on from the core.
+# Its M7 straps are taken out with their vias, since the 320 upright nets of
+# the bus turn need M7 there: a global route with two extra iterations fell
+# from 7,955 to 6,937 overflow without them (run record fcu_top_route).
+set block  [ord::get_db_block]
+set east   0
+foreach inst [macro_instances $port_master] {
+    set east [expr {max($east, [[$inst getBBox] xMax])}]
+}
+proc via_layers {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+set doomed {}
+foreach name $supply_nets {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMin] < $east} {
+                continue
+            }
+            if {[$box isVia]} {
+                set layers [via_layers $box]
+            } else {
+                set layers [list [[$box getTechLayer] getName]]
+            }
+            if {"M7" in $layers} {
+                lappend doomed $box
+            }
+        }
+    }
+}
+# Collected first: destroying a shape while its wire's shapes are walked
+# skips the next one.
+foreach box $doomed {
+    odb::dbSBox_destroy $box
+}
+set removed [llength $doomed]
+# The straps' ends at the die edge are shapes of the supply pins, which
+# hold many shapes each: such a pin is made again without them.
+foreach name $supply_nets {
+    foreach bterm [[$block findNet $name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set keep {}
+            set drop 0
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$box xMin] >= $east && [$layer getName] eq "M7"} {
+                    incr drop
+                } else {
+                    lappend keep [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            if {!$drop} {
+                continue
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach shape $keep {
+                odb::dbBox_create $bpin {*}$shape
+            }
+            $bpin setPlacementStatus $status
+            incr removed $drop
+        }
+    }
+}
+puts "column: $removed M7 strap shapes and vias removed east of [ord::dbu_to_microns $east] um"
+if {!$removed} {
+    stage_fail "no M7 strap found over the cell bus column"
+}
+
 check_supplies $supply_nets
 stage_verdict pdn
 write_db $build/2_5_pdn.odb

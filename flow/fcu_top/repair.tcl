@@ -30,8 +30,10 @@ estimate_parasitics -placement
 # Setup and hold repair
 # ============================================================================
 
+# Buffer removal is left out: repair_timing stopped with signal 11 in
+# Resizer::estimateSlewsAfterBufferRemoval on this design.
 set setup_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
 
 # Hold to and from the register port's clocks is left out of this repair
 # and repaired with one corner loaded (hold.tcl). With both corners in one session the

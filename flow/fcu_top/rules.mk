@@ -171,8 +171,13 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_5_hold_shift.odb flow/fcu_top/grt.tcl $(TOP_BACK_TC
 	$(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_FILE=runs/fcu_top_grt_congestion.png \
 	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
 
+# The detailed route has threads of its own, pinned like every stage's.
+TOP_ROUTE_THREADS := 10
+
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/fcu_top/route.tcl $(TOP_BACK_TCL)
-	$(call top_back_stage,route,5_2_route)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_BACK_ENV) FCU_THREADS=$(TOP_ROUTE_THREADS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+	    flow/fcu_top/route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/fcu_top/final.tcl $(TOP_BACK_TCL)
 	$(call top_back_stage,final,6_final)
