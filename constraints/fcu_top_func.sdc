@@ -126,22 +126,13 @@ set_input_delay  {*}$core_outside -max 200 [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
-# Each chain begins inside a partition on a lane register, whose lane clock
-# has no fixed phase to core_clk, so the period gives no bound there (-720
-# ps at the repair stage). The scan ports are bounded as the partition
-# bounds them, at 600 ps.
-set_max_delay 600 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 600 -ignore_clock_latency -to   [get_ports scan_out*]
-# A scan input has no hold relation to a lane clock or core_clk in this mode.
-set_false_path -hold -from [get_ports scan_in*]
-# Nor has a scan output.
-set_false_path -hold -to [get_ports scan_out*]
-# Between partitions a chain runs from one partition's scan_out, on
-# core_clk, into the next one's scan_in, whose first register is a lane
-# register (-523.7 ps at the repair stage). These pins are bounded the same
-# way and have no hold relation either.
-set_max_delay 600 -ignore_clock_latency -to [get_pins u_port_*/scan_in*]
-set_false_path -hold -to [get_pins u_port_*/scan_in*]
+# A partition's chains begin on lane registers, whose lane clocks have no
+# fixed phase to core_clk, so the period bounds nothing there (-720 ps at
+# the repair stage from scan_in[0], -524 ps from one partition's scan_out
+# into the next one's scan_in). With scan_en held low by case analysis in
+# this mode, a lane register never samples its scan input, so these paths
+# are false. The partition bounds its own scan ports at 600 ps.
+set_false_path -through [get_pins u_port_*/scan_in*] -to [get_clocks rx_lane_clk_*]
 
 # ============================================================================
 # Register port

@@ -188,6 +188,29 @@ proc snake {segments band} {
     return $ordered
 }
 
+# A valid flag that synthesis gave an active-low synchronous reset, by the
+# name that it keeps from synthesis: such flags clear on the core reset.
+proc is_reset_register {inst} {
+    set name [$inst getName]
+    return [expr {[string match {*valid*$_SDFF_PN*} $name] || [string match {*valid*$_SDFFE_PN*} $name]}]
+}
+
+# Each chain ends on such a register, so that scan_out is known once reset
+# has been held for a few cycles: the four-state reset simulation of the
+# final netlist met an unknown scan_out while the chains ended on data
+# registers. The one nearest to the chain's end moves there.
+proc end_on_reset {segments} {
+    for {set index [expr {[llength $segments] - 1}]} {$index >= 0} {incr index -1} {
+        set segment [lindex $segments $index]
+        if {[llength $segment] == 1 && [is_reset_register [lindex $segment 0]]} {
+            puts "chain end: [[lindex $segment 0] getName], [expr {[llength $segments] - 1 - $index}] places from the end"
+            return [concat [lreplace $segments $index $index] [list $segment]]
+        }
+    }
+    stage_fail "no reset valid flag in a chain's core share"
+    return $segments
+}
+
 set band [ord::microns_to_dbu $stitch_band]
 set plan {}
 set core_index 0
@@ -206,7 +229,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr core_index
     }
     dict set plan $chain lane [snake $lane_segments $band]
-    dict set plan $chain core [snake $share $band]
+    dict set plan $chain core [end_on_reset [snake $share $band]]
     puts [format "chain %d: %4d lane registers, %4d core registers" $chain $lane_count [expr {$count - $lane_count}]]
 }
 if {[dict size $domains] != $chain_count + 1} {
@@ -262,8 +285,6 @@ proc drive_port {port_name net} {
 }
 
 set latch_master [$db findMaster $lockup_latch]
-set gate_master  [$db findMaster AND2x2_ASAP7_75t_L]
-set scan_mode_net [[$block findBTerm scan_mode] getNet]
 dict for {chain parts} $plan {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     set previous NULL
@@ -288,18 +309,6 @@ dict for {chain parts} $plan {
             }
         }
     }
-    # scan_out is held low while scan_mode is low, so that it is known after
-    # reset in mode func. The chains end on data registers, which have no
-    # reset, and the four-state reset simulation of the final netlist met an
-    # unknown scan_out without this gate.
-    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
-    [$gate findITerm A] connect $net
-    [$gate findITerm B] connect $scan_mode_net
-    set net [odb::dbNet_create $block scan_out_gate_${chain}_y]
-    [$gate findITerm Y] connect $net
-    lassign [center $previous] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
     drive_port scan_out\[$chain\] $net
 }
 
@@ -348,6 +357,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [[$inst findITerm $input] getNet]
         if {$count == 1 && $input eq "SI" && [is_inner_stage [$inst getName]]} {
             stage_fail "chain $chain ends on synchronizer stage [$inst getName]"
+        }
+        if {$count == 1 && $input eq "SI" && ![is_reset_register $inst]} {
+            stage_fail "chain $chain ends on [$inst getName], which has no reset"
         }
     }
     puts [format "chain %d: %4d registers, %d lockup latch" $chain $count $latches]

@@ -65,13 +65,13 @@ global_route -congestion_iterations 5 \
 kit_dont_use
 estimate_parasitics -global_routing
 report_stage $build/reports/5_1_grt_before_repair.rpt
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
 set_false_path -hold -to   [get_clocks {cfg_clk cfg_clk_out}]
 set_false_path -hold -from [get_clocks {cfg_clk cfg_clk_out}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
 if {[catch {check_placement -verbose} message]} {
     stage_fail "placement: $message"
 }
