@@ -37,8 +37,12 @@ top_job=$!
 step port_flow make port-ci THREADS=8
 
 # The top's early check needs the partition's views only for their ports and
-# arcs, so they are written from the placed database, not the routed one.
-export PORT_VIEW_DB=3_2_place.odb
+# arcs, so they are written before the clock tree, not from the routed
+# database. They come from the stitched database, since the top's SDC
+# declares false paths through the partitions' scan inputs, which have no
+# arcs before the chains are stitched.
+step port_scan make port-scan THREADS=8
+export PORT_VIEW_DB=3_3_scan.odb
 step port_views make port-views THREADS=8
 
 # Top synthesis against the partition's views, and its early sign-off

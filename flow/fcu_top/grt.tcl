@@ -57,21 +57,15 @@ global_route -congestion_iterations 5 \
 # Repair on the routed estimate
 # ============================================================================
 
-# Setup first, then hold at both corners with the register port's clocks
-# left out, as in the repair stage, for the rest of the stage. Moved and
-# new cells are routed again incrementally. Slew was repaired on placement
-# estimates: repair_design on the routed estimate had not finished its
-# first pass over 42,378 nets after 15 minutes.
+# The routed estimate is only reported here. Both repairs on it stalled:
+# the setup repair did not finish its first iteration over 1,283 endpoints
+# in 10 minutes (each move routes its nets again in a congested global
+# route), and in run fcu_top_route the hold repair ran 40 minutes without
+# an end. Setup and hold stand as they left the hold stages, and the routed
+# sign-off records what the route made of them.
 kit_dont_use
 estimate_parasitics -global_routing
 report_stage $build/reports/5_1_grt_before_repair.rpt
-global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
-set_false_path -hold -to   [get_clocks {cfg_clk cfg_clk_out}]
-set_false_path -hold -from [get_clocks {cfg_clk cfg_clk_out}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
 if {[catch {check_placement -verbose} message]} {
     stage_fail "placement: $message"
 }
