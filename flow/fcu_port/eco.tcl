@@ -37,7 +37,20 @@ global_route -start_incremental
 
 # Hold in mode shift, the only check that the routed partition missed
 # (2 endpoints at FF, -2.5 ps, from upd_ready_0).
+# The detailed route below moves every net, not only the touched ones (a
+# port path moved by 23 ps in run fcu_port_signoff_eco, and the route once
+# stayed at 19 markers for 60 iterations), so the database is edited only
+# when hold misses on the extracted wires.
 report_worst_slack -min -digits 1
+set worst_hold [sta::worst_slack -min]
+if {$worst_hold >= 0} {
+    puts [format "hold met on extracted wires (%.1f ps): no edit" $worst_hold]
+    global_route -end_incremental
+    global_connect
+    stage_verdict eco
+    write_db $build/5_3_eco.odb
+    exit
+}
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 report_worst_slack -min -digits 1
 
