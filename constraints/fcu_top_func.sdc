@@ -122,17 +122,23 @@ set_output_delay {*}$core_outside -min 0   [get_ports bm_depth_ready]
 
 # Scan ports carry no data in this mode. Their small budget leaves room for
 # the wire between the west edge and the far partitions.
-set_input_delay  {*}$core_outside -max 200 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
+set_input_delay  -clock core_clk -max 200 [get_ports scan_in*]
+set_input_delay  -clock core_clk -min 0   [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+# The scan inputs count from the clock's edge at the port, not from the
+# tree's mean arrival as the other inputs do: they carry nothing in this
+# mode, and the tree's latency of about 560 ps in their arrival broke the
+# 600 ps bound below by 385 ps. Nor do they have a hold relation then,
+# since scan_en is held low.
+set_false_path -hold -from [get_ports scan_in*]
 # A partition's chains begin on lane registers, whose lane clocks have no
 # fixed phase to core_clk, so the period bounds nothing there (-720 ps at
 # the repair stage from scan_in[0], -524 ps from one partition's scan_out
-# into the next one's scan_in). With scan_en held low by case analysis in
-# this mode, a lane register never samples its scan input, so these paths
-# are false. The partition bounds its own scan ports at 600 ps.
-set_false_path -through [get_pins u_port_*/scan_in*] -to [get_clocks rx_lane_clk_*]
+# into the next one's scan_in). These crossings are bounded at 600 ps like
+# the partition's own scan ports, and have no hold relation.
+set_max_delay 600 -ignore_clock_latency -to [get_pins u_port_*/scan_in*]
+set_false_path -hold -to [get_pins u_port_*/scan_in*]
 
 # ============================================================================
 # Register port

@@ -9,10 +9,13 @@ source /opt/signoff/sdc.tcl
 # test_clk
 # ============================================================================
 
-# The partitions' views carry the arcs of mode func, all on their core_clk
-# pin. In this mode their flops run on test_clk through their own clock
-# multiplexers, so core_clk stands in for test_clk at the partition pins.
-create_clock -name test_clk -period 10000 [get_ports {test_clk core_clk}]
+# The partitions' views carry the arcs of mode func, on their core_clk pin
+# and, for the lane registers, on their rx_lane_clk pins. In this mode their
+# flops run on test_clk through their own clock multiplexers, so core_clk
+# and the lane clocks stand in for test_clk at the partition pins. Without
+# the lane clocks the partitions' scan inputs, whose chains begin on lane
+# registers, were untimed.
+create_clock -name test_clk -period 10000 [get_ports {test_clk core_clk rx_lane_clk_*}]
 set_clock_uncertainty -setup 30 [get_clocks test_clk]
 set_clock_uncertainty -hold  8  [get_clocks test_clk]
 
