@@ -12,7 +12,8 @@ Cringle-FCU run table
 Every run that decided something is listed below, with its own record in this
 folder. Timing is setup at the slow corner (SS, 0.63 V, 100 C) with the 5%
 derate and the setup uncertainty of each clock. Hold, overflow and DRC are
-given only once the stage that measures them has run. The routed
+given only once the stage that measures them has run; DRC counts the
+router's markers. The routed
 partition's figures are the sign-off command's, on extracted parasitics, and
 its hold figure is the worst of both modes (mode func alone is +7.8 ps at
 FF).
@@ -25,13 +26,17 @@ fcu_port_place_eb16    fcu_port    detailed      +42.8     0         n/a     n/a
 fcu_top_place_units    fcu_top     detailed      +10.1     0         n/a     n/a       n/a    4,444 um2 cells,
                                    placement     core_clk                                      core 90,087 um2
 fcu_port_route_eb16    fcu_port    routed,       +26.9     0         -40.0   0         0      4,205 um2 cells,
-                                   sign-off      core_clk            shift             markers        core 6,297 um2
+                                   sign-off      core_clk            shift                    core 6,297 um2
 fcu_top_cts_grt        fcu_top     global        -3153.8   -3709506  -297.0  42,241    n/a    4,772 um2 cells,
                                    route         core_clk            fast                      core 90,087 um2
 fcu_port_signoff_eco   fcu_port    routed, ECO,  -5.0      -75.9     +5.9    0         0      4,266 um2 cells,
-                                   sign-off      core_clk            shift             markers        core 6,297 um2
+                                   sign-off      core_clk            shift                    core 6,297 um2
 fcu_top_route          fcu_top     global        n/a       n/a       n/a     4,312     n/a    n/a,
                                    route                                                       die 393.1 x 244.1 um
+fcu_port_chain_end     fcu_port    routed,       +4.5      0         +0.7    0         0      4,276 um2 cells,
+                                   sign-off      core_clk            shift                    core 6,297 um2
+fcu_top_column_route   fcu_top     routed,       -238.5    -145,600  -22.6   1,111     5,570  4,706 um2 cells,
+                                   sign-off      core_clk            fast                     die 393.1 x 244.1 um
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -47,3 +52,10 @@ Run `fcu_top_route` widened the west margin and the east column, rebuilt the
 top's clock roots and repaired hold in four sessions. Its global route was
 stopped in the repair that follows it, so its timing on the routed estimate
 is given only as the hold misses that the repair found.
+
+Run `fcu_port_chain_end` ends each scan chain on a valid flag with a reset
+and skips the ECO when hold is met on the extracted wires; its sign-off is
+OPEN on slew alone. Run `fcu_top_column_route` takes the supply straps off
+M7 in the bus column and routes the top in detail for the first time, with
+6 router iterations; its figures are the sign-off command's on the routed
+top, whose markers lie mostly in the south row.

@@ -78,10 +78,24 @@ model = ["model/sram/fakeram7_128x64.sv"]
 # ============================================================================
 
 [[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "cfg_rst_n", "rx_lane_rst_n_*"]
+scheme = "other"
+from   = ["core_rst_n", "rx_lane_rst_n_*"]
+to     = ["u_port_*.core_rst_n", "u_port_*.rx_lane_rst_n_*"]
 modes  = ["func"]
-reason = "raw resets from outside, asynchronous to every clock, each into the reset synchronizer of its domain here or in a partition"
+reason = "raw resets into the partitions' reset pins, behind which each partition has its own reset synchronizers, checked by the partition's run"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in", "u_port_*.scan_out"]
+to     = ["u_port_*.scan_in"]
+modes  = ["func"]
+reason = "scan paths into each partition's first chain register, a lane register, which in mode func never samples its scan input since scan_en is held low"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "raw resets from outside, asynchronous to every clock, each into the reset synchronizer of its domain here"
 
 # ============================================================================
 # Inserted logic
@@ -103,3 +117,18 @@ reason = "the flops are swapped for scan flops and chained after synthesis"
 [[mutants.keep]]
 module = "fcu_port"
 reason = "partition, judged by its own testbench and mutant run"
+
+# ============================================================================
+# Ports left constant or unread by the specification
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0 (Cringle-FCU interface, 4.1 Ports)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+          "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the register port takes byte addresses with bits 1:0 ignored and writes whole words, so the low address bits and the write strobes are not read (Cringle-FCU interface, 4.1 Ports)"

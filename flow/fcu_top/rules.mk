@@ -27,7 +27,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-place top-timing top-cts top-grt top-route top-final top-gds
-.PHONY: top-early top-image top-clean
+.PHONY: top-early top-image top-route-image top-clean
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_5_pdn.odb
@@ -206,6 +206,12 @@ top-image: $(TOP)/3_2_detail.odb
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=3_2_detail.odb \
 	    IMAGE_FILE=runs/fcu_top_place_units.png \
 	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/image.tcl
+
+# The routed top and a channel of the south row with the router's markers
+top-route-image: $(TOP)/5_2_route.odb
+	$(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_FILE=runs/fcu_top_routed.png \
+	    IMAGE_ZOOM=runs/fcu_top_south_channel.png \
+	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/route_image.tcl
 
 top-clean:
 	rm -rf $(TOP)/*.odb $(TOP)/*.v $(TOP)/logs $(TOP)/reports $(TOP_IDEAL) $(TOP)/tree_views
