@@ -99,6 +99,15 @@ scan ports with `set_max_delay 600 -ignore_clock_latency` as the partition
 does, but at the top the input delay counts from a reference pin at 563.5
 ps, so it failed by -385.5 ps and was replaced.
 
+A weakness of the shift-mode stand-in, found by reasoning and not
+measured: the lane clock ports reach the partitions' rx_lane_clk pins over a
+short wire, while in mode shift the partitions' lane registers take
+test_clk through the partitions' test_clk pins, which the top's tree
+reached 285.6 ps after the port on average at its tree stage (run record
+`fcu_top_route`). Shift-mode hold at the partitions' scan inputs is therefore
+judged against an earlier capture clock than the real one, which is
+optimistic by up to that difference.
+
 The repair stage's setup repair also stopped once with signal 11 in
 `Resizer::estimateSlewsAfterBufferRemoval`. Buffer removal is now left out
 of the top's setup repairs.
@@ -288,3 +297,5 @@ summed IR drop         PASS     0.358% + 1.800% = 2.157% against 2.5%
   the slave's reset has taken effect; the monitor's ready check already
   waits for three cfg_clk edges in reset.
 - The flat clock skew counts one early sink at 76.4 ps.
+- Shift-mode hold at the partitions' scan inputs is judged with the lane
+  clock ports standing in for test_clk, which is optimistic (section 4).
