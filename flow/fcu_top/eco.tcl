@@ -5,6 +5,7 @@
 source flow/fcu_top/views.tcl
 source flow/fcu_top/clocks.tcl
 source flow/fcu_top/report.tcl
+source flow/fcu_top/scan_mode.tcl
 
 # ECO_MODE names the SDC and FCU_CORNERS the corners of the session, as in
 # the hold stages: the divided clock cfg_clk needs one corner a session for
@@ -81,8 +82,10 @@ proc slack_ps {check} {
 set setup_worst   [slack_ps max]
 set setup_failing [sta::endpoint_violation_count max]
 set hold_worst    [slack_ps min]
+free_scan_mode
 set slew_misses   [sta::max_slew_violation_count]
 set cap_misses    [sta::max_capacitance_violation_count]
+hold_scan_mode $mode
 set summary [format "setup %.1f ps on %d endpoints, hold %.1f ps, %d slew and %d capacitance violations" \
                  $setup_worst $setup_failing $hold_worst $slew_misses $cap_misses]
 puts "on extracted wires ($mode, $corners): $summary"
@@ -91,9 +94,13 @@ set report [open $build/reports/${step}.rpt w]
 puts $report "mode $mode, corners $corners, input $input"
 puts $report "before: $summary"
 
+set category [$block findMarkerCategory DRC]
+set markers_input [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+puts $report "router markers of the input: $markers_input"
+
 # With no miss the database and its parasitics pass on unchanged, the
 # parasitics last, so that they stand newer than the database.
-if {$setup_worst >= 0 && $hold_worst >= 0 && !$slew_misses && !$cap_misses} {
+if {$setup_worst >= 0 && $hold_worst >= 0 && !$slew_misses && !$cap_misses && !$markers_input} {
     puts "nothing misses: no edit"
     puts $report "no edit"
     close $report
@@ -119,16 +126,21 @@ est::set_parasitics_src placement
 # Slew and capacitance keep 10% in hand, setup and hold 5 ps, since the
 # touched nets are judged on estimates until they are extracted again.
 if {$slew_misses || $cap_misses} {
+    buffer_scan_mode
+    free_scan_mode
     repair_design -slew_margin 10 -cap_margin 10
+    hold_scan_mode $mode
 }
 
 # Setup is repaired by threshold voltage, size and pin order alone, so that
 # no routed net is cut. A route that misses by more than the reach below
 # goes back to the global route instead: on the old route of run
 # fcu_top_route (-238.5 ps, 1,578 endpoints) this repair needed 4.5 s a
-# pass.
-set setup_reach     -30.0
-set setup_endpoints 300
+# pass. The reach is the loss from the global route's estimate to the
+# extracted wires of run fcu_top_clock_mux: +19.2 ps on the estimate,
+# -59.2 ps on 761 endpoints extracted.
+set setup_reach     -80.0
+set setup_endpoints 1500
 if {$setup_worst < $setup_reach || $setup_failing > $setup_endpoints} {
     stage_fail [format "setup misses by %.1f ps on %d endpoints, beyond the reach of the ECO" \
                     $setup_worst $setup_failing]
@@ -208,6 +220,37 @@ if {[catch {check_placement -verbose} message]} {
     stage_fail "placement: $message"
 }
 
+# The nets of the routed database's markers are routed again too, so that
+# shorts and spacing misses that the first route left get a new path. In
+# run fcu_top_clock_mux they were 62, among them a clock net shorted to
+# VSS at the spine edge of u_port_2. They are read from the router's report
+# of the input, since the database's markers give their sources to Tcl as
+# an unwrapped set.
+set marker_nets {}
+set drc_report $build/reports/[file rootname $input]_drc.rpt
+if {$markers_input} {
+    if {![file exists $drc_report]} {
+        stage_fail "$markers_input markers in $input, but no router report [file tail $drc_report]"
+    } else {
+        set file [open $drc_report]
+        set text [read $file]
+        close $file
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set name [string map {\\ ""} $name]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                stage_fail "marker net $name of [file tail $drc_report] not found"
+            } elseif {![$net isSpecial] && ![dict exists $touched $name]} {
+                dict set marker_nets $name $net
+                dict set touched $name $net
+            }
+        }
+    }
+}
+set line "[dict size $marker_nets] further nets of the routed database's markers are routed again"
+puts $line
+puts $report $line
+
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -228,9 +271,54 @@ set markers_before [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 # iterations, which route only the nets without wires. The later iterations
 # repair markers, and can move the wires of neighbours within reach of one.
 set route_iterations 10
-if {[dict size $touched]} {
-    detailed_route -output_drc $build/reports/${step}_drc.rpt \
-        -droute_end_iter $route_iterations -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231), as on
+# g_bank[1].u_bank.read_data[25]/SI in the first ECO of run
+# fcu_top_clock_mux. The wires of every net on that pin's cell are removed
+# and the route is run again, as in the partition's ECO.
+proc access_pins {log_file} {
+    set file [open $log_file]
+    set text [read $file]
+    close $file
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+set log_file $build/logs/${step}.log
+set seen_pins [expr {[file exists $log_file] ? [access_pins $log_file] : {}}]
+for {set attempt 1} {[dict size $touched] && $attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/${step}_drc.rpt \
+                     -droute_end_iter $route_iterations -verbose 1} message]} {
+        break
+    }
+    puts "detailed route attempt $attempt: $message"
+    set pins {}
+    foreach pin [access_pins $log_file] {
+        if {$pin ni $seen_pins} {
+            lappend pins $pin
+        }
+    }
+    lappend seen_pins {*}$pins
+    if {![llength $pins] || $attempt == 4} {
+        error $message
+    }
+    foreach pin $pins {
+        set inst_name [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "no instance for $pin"
+        }
+        puts "pin without access point: $pin, its cell's nets are routed again"
+        puts $report "pin without access point: $pin"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
 }
 
 set category [$block findMarkerCategory DRC]

@@ -5,6 +5,7 @@
 source flow/fcu_top/views.tcl
 source flow/fcu_top/clocks.tcl
 source flow/fcu_top/report.tcl
+source flow/fcu_top/scan_mode.tcl
 
 read_top_views
 read_db $build/4_5_hold_shift.odb
@@ -104,8 +105,11 @@ set_false_path -hold -from [get_clocks {cfg_clk cfg_clk_out}]
 # Margins in ps and percent. Sign-off's extracted wires gave up to 20 ps
 # more slew than this estimate against the 320 ps limit, and the
 # partition's detailed route moved a port path by 23 ps against its
-# estimate (run record fcu_port_signoff_eco).
-set setup_margin 20
+# estimate (run record fcu_port_signoff_eco). The top's route lost 78 ps
+# of setup against this estimate (+19.2 ps here, -59.2 ps extracted, run
+# record fcu_top_clock_mux); the setup margin takes half of it, and the
+# ECO's sizing the rest.
+set setup_margin 40
 set hold_margin  10
 set slew_margin  15
 set cap_margin   15
@@ -126,7 +130,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 grt::set_allow_congestion 1
+buffer_scan_mode
+free_scan_mode
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+hold_scan_mode func
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -max_passes 30
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}

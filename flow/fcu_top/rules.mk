@@ -172,7 +172,7 @@ $(TOP)/4_4_hold_slow.odb: $(TOP)/4_3_hold_fast.odb flow/fcu_top/hold.tcl $(TOP_B
 $(TOP)/4_5_hold_shift.odb: $(TOP)/4_4_hold_slow.odb flow/fcu_top/hold.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
 	$(call top_back_stage,hold,4_5_hold_shift,HOLD_MODE=shift HOLD_INPUT=4_4_hold_slow.odb HOLD_OUTPUT=4_5_hold_shift.odb)
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_5_hold_shift.odb flow/fcu_top/grt.tcl $(TOP_BACK_TCL)
+$(TOP)/5_1_grt.odb: $(TOP)/4_5_hold_shift.odb flow/fcu_top/grt.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_FILE=runs/fcu_top_grt_congestion.png \
 	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
@@ -217,22 +217,22 @@ TOP_ECO     := openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/fcu_to
 .PHONY: top-eco
 top-eco: $(TOP)/5_3_eco.odb
 
-$(TOP)/5_3_eco_func.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/fcu_top/eco.tcl $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
+$(TOP)/5_3_eco_func.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/fcu_top/eco.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=func ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_func.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco_func.log
 
-$(TOP)/5_3_eco_fast.odb: $(TOP)/5_3_eco_func.odb $(TOP)/5_3_eco_func.spef flow/fcu_top/eco.tcl $(TOP_BACK_TCL)
+$(TOP)/5_3_eco_fast.odb: $(TOP)/5_3_eco_func.odb $(TOP)/5_3_eco_func.spef flow/fcu_top/eco.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=func FCU_CORNERS=fast ECO_INPUT=5_3_eco_func.odb ECO_OUTPUT=5_3_eco_fast.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco_fast.log
 
-$(TOP)/5_3_eco_slow.odb: $(TOP)/5_3_eco_fast.odb $(TOP)/5_3_eco_fast.spef flow/fcu_top/eco.tcl $(TOP_BACK_TCL)
+$(TOP)/5_3_eco_slow.odb: $(TOP)/5_3_eco_fast.odb $(TOP)/5_3_eco_fast.spef flow/fcu_top/eco.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=func FCU_CORNERS=slow ECO_INPUT=5_3_eco_fast.odb ECO_OUTPUT=5_3_eco_slow.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco_slow.log
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco_slow.odb $(TOP)/5_3_eco_slow.spef flow/fcu_top/eco.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco_slow.odb $(TOP)/5_3_eco_slow.spef flow/fcu_top/eco.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=shift ECO_INPUT=5_3_eco_slow.odb ECO_OUTPUT=5_3_eco.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco.log
