@@ -148,6 +148,38 @@ if {$setup_worst < $setup_reach || $setup_failing > $setup_endpoints} {
     repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp
 }
 
+# In mode shift cfg_clk_out is test_clk through the cfg_clk multiplexer's
+# test input, and the tester samples it at the registers' mean arrival. The
+# hold stage brings the cfg_clk registers level with the core_clk registers
+# in whole buffers (about 40 ps at SS and 13 ps at FF), which left
+# cfg_clk_out 11.9 ps early at FF in run fcu_top_clock_mux, and no repair
+# buffers a clock path. One more delay buffer goes ahead of that test input
+# while cfg_clk_out misses hold, four at most; the hold repair below then
+# mends the register paths that this moves.
+proc output_hold_slack {port} {
+    set paths [find_timing_paths -path_delay min -to [get_ports $port]]
+    if {![llength $paths]} {
+        return 1e30
+    }
+    return [expr {1e12 * [get_property [lindex $paths 0] slack]}]
+}
+if {$mode eq "shift"} {
+    set cfg_mux    [get_cells u_cfg_clk_mux.u_select]
+    set test_input [get_pins -of_objects $cfg_mux -filter "lib_pin_name == B1"]
+    lassign [[sta::sta_to_db_inst $cfg_mux] getLocation] mux_x mux_y
+    set delay_cell BUFx4_ASAP7_75t_[dict get $kit_vt_tags [lindex $kit_vts 0]]
+    for {set round 1} {$round <= 4} {incr round} {
+        set slack [output_hold_slack cfg_clk_out]
+        set line [format "cfg_clk_out hold %.1f ps" $slack]
+        puts $line
+        puts $report $line
+        if {$slack >= 1.0} break
+        insert_buffer -net [get_full_name [get_nets -of_objects $test_input]] -load_pins $test_input \
+            -buffer_cell $delay_cell -buffer_name cfg_test_delay_eco \
+            -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
+    }
+}
+
 if {$hold_worst < 0} {
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 }
@@ -236,8 +268,11 @@ if {$markers_input} {
         set text [read $file]
         close $file
         foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-            set name [string map {\\ ""} $name]
             set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set name [string map {\\ ""} $name]
+                set net [$block findNet $name]
+            }
             if {$net eq "NULL"} {
                 stage_fail "marker net $name of [file tail $drc_report] not found"
             } elseif {![$net isSpecial] && ![dict exists $touched $name]} {

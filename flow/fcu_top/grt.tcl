@@ -14,6 +14,10 @@ read_flow_sdc
 tree_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The scan_mode net gets its port buffer before the route (scan_mode.tcl).
+buffer_scan_mode
+detailed_placement -max_displacement {2000 400}
+
 # ============================================================================
 # Global route
 # ============================================================================
@@ -130,7 +134,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 grt::set_allow_congestion 1
-buffer_scan_mode
 free_scan_mode
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 hold_scan_mode func

@@ -18,10 +18,19 @@ proc buffer_scan_mode {} {
         }
     }
     set cell BUFx4_ASAP7_75t_[dict get $kit_vt_tags [lindex $kit_vts 0]]
+    # Beside the port, inside the core: at the port's own place on the die
+    # edge the buffer's legalization in the global route's session stopped
+    # with a floating-point exception.
     set port [$block findBTerm scan_mode]
-    set box [$port getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set box  [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inset [ord::microns_to_dbu 1.0]
+    set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
     insert_buffer -net scan_mode -buffer_cell $cell -buffer_name scan_mode_buffer \
         -location [list $x $y]
     puts "scan_mode port buffer $cell at $x $y um"
