@@ -340,8 +340,11 @@ for {set attempt 1} {[dict size $touched] && $attempt <= 4} {incr attempt} {
         error $message
     }
     foreach pin $pins {
-        set inst_name [string map {\\ ""} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
         set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
         if {$inst eq "NULL"} {
             error "no instance for $pin"
         }
