@@ -52,9 +52,13 @@ set_global_routing_layer_adjustment M8 1.0
 # bus on M7 while M5 in the same cells has room. The detailed router takes
 # it from there. The route is kept when it overflows, so that the
 # congestion map and the per-layer table in the log show where.
-global_route -congestion_iterations 12 \
-    -congestion_report_file $build/reports/5_1_grt_congestion.rpt \
-    -allow_congestion -verbose
+proc full_global_route {} {
+    global build
+    global_route -congestion_iterations 12 \
+        -congestion_report_file $build/reports/5_1_grt_congestion.rpt \
+        -allow_congestion -verbose
+}
+full_global_route
 
 # ============================================================================
 # Repair on the routed estimate
@@ -73,7 +77,12 @@ estimate_parasitics -global_routing
 # the top's registers stood at 644 ps against 602 ps for the partitions,
 # and setup from the register ports into the partitions missed by 30 ps
 # (run record fcu_top_clock_mux). While the top is late by a balance step
-# or more, the last balance buffer goes, on this estimate.
+# or more, the last balance buffer goes, on this estimate. The whole
+# design is then routed again: after an incremental route the merged
+# trunk net kept the removed buffer's 50 um branch as a dangling guide
+# (26.6 fF at the trunk's end, where the placement has 1.4 fF), and the top's
+# registers read 574.2 ps against 509.1 ps for the partitions (run record
+# fcu_top_scan_tree_eco).
 set balance_step 15.0
 while {1} {
     set top_mean  [mean_arrival [register_clock_pins core_clk]]
@@ -89,9 +98,8 @@ while {1} {
               $top_mean $port_mean [llength $balance_buffers]]
     if {$top_mean - $port_mean < $balance_step || ![llength $balance_buffers]} break
     set last [lindex $balance_buffers end]
-    global_route -start_incremental
     remove_buffers $last
-    global_route -end_incremental -allow_congestion
+    full_global_route
     if {[[ord::get_db_block] findInst $last] ne "NULL"} {
         stage_fail "balance buffer $last was not removed"
         break
