@@ -309,8 +309,13 @@ set route_iterations 10
 
 # The router can stop on a pin without an access point (DRT-1231), as on
 # g_bank[1].u_bank.read_data[25]/SI in the first ECO of run
-# fcu_top_clock_mux. The wires of every net on that pin's cell are removed
-# and the route is run again, as in the partition's ECO.
+# fcu_top_clock_mux. That pin's net was routed and untouched; the pin
+# straddles the edge of a routing window (x = 159.6 um, a multiple of 7
+# gcells) and its only access point lies on the other side. The wire of
+# the net on that pin is removed and the route is run again, up to six
+# times. Removing the wires of every net on the pin's cell, the clock and
+# scan enable included, left 20,707 markers after the first iteration in
+# the ECO probe of run fcu_top_scan_tree_eco.
 proc access_pins {log_file} {
     set file [open $log_file]
     set text [read $file]
@@ -323,7 +328,8 @@ proc access_pins {log_file} {
 }
 set log_file $build/logs/${step}.log
 set seen_pins [expr {[file exists $log_file] ? [access_pins $log_file] : {}}]
-for {set attempt 1} {[dict size $touched] && $attempt <= 4} {incr attempt} {
+set route_attempts 6
+for {set attempt 1} {[dict size $touched] && $attempt <= $route_attempts} {incr attempt} {
     if {![catch {detailed_route -output_drc $build/reports/${step}_drc.rpt \
                      -droute_end_iter $route_iterations -verbose 1} message]} {
         break
@@ -336,11 +342,12 @@ for {set attempt 1} {[dict size $touched] && $attempt <= 4} {incr attempt} {
         }
     }
     lappend seen_pins {*}$pins
-    if {![llength $pins] || $attempt == 4} {
+    if {![llength $pins] || $attempt == $route_attempts} {
         error $message
     }
     foreach pin $pins {
-        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set slash     [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} {
             set inst [$block findInst [string map {\\ ""} $inst_name]]
@@ -348,14 +355,17 @@ for {set attempt 1} {[dict size $touched] && $attempt <= 4} {incr attempt} {
         if {$inst eq "NULL"} {
             error "no instance for $pin"
         }
-        puts "pin without access point: $pin, its cell's nets are routed again"
-        puts $report "pin without access point: $pin"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "no net on $pin"
         }
+        set net [$iterm getNet]
+        puts "pin without access point: $pin, net [$net getName] is routed again"
+        puts $report "pin without access point: $pin, net [$net getName] routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched [$net getName] $net
     }
 }
 
