@@ -145,7 +145,13 @@ if {$setup_worst < $setup_reach || $setup_failing > $setup_endpoints} {
     stage_fail [format "setup misses by %.1f ps on %d endpoints, beyond the reach of the ECO" \
                     $setup_worst $setup_failing]
 } elseif {$setup_worst < 0} {
-    repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp
+    # Threshold voltage first: a swap keeps the cell's layout, so its wires
+    # stay and nothing is routed again. Sizes and pin order come after it,
+    # for what it leaves.
+    repair_timing -setup -setup_margin 5 -sequence "vt_swap" -skip_last_gasp
+    if {[slack_ps max] < 0} {
+        repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp
+    }
 }
 
 # In mode shift cfg_clk_out is test_clk through the cfg_clk multiplexer's
