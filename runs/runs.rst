@@ -46,6 +46,11 @@ fcu_top_clock_mux      fcu_top     probe,        -30.5     -201.0    +7.3    58 
 fcu_top_clock_mux      fcu_top     routed,       -59.2     -10,350   -11.9   0         62     5,362 um2 cells at
                                    route db      core_clk            shift                    global route,
                                                                                               die 381.1 x 244.1 um
+fcu_top_scan_tree_eco  fcu_top     global        +41.0     0         +10.0   34        n/a    5,350 um2 cells,
+                                   route         core_clk            fast                     die 381.1 x 244.1 um
+fcu_top_scan_tree_eco  fcu_top     routed,       -49.9     -1,001    -11.0   34        72     5,350 um2 cells at
+                                   route db      core_clk            fast                     global route,
+                                                                                              die 381.1 x 244.1 um
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -79,3 +84,11 @@ the partition pins and the 12 um column. Its probe row gives the global
 route's estimate and the probe's detailed route markers after 6
 iterations; its release row gives the command's slack checks on the route
 database before the ECO (`--only`) and the markers after 12 iterations.
+
+Run `fcu_top_scan_tree_eco` gives the `scan_mode` net a port buffer and a
+tree, routes the whole design again after a balance buffer comes off,
+repairs setup on the global route with a 40 ps margin and takes the ECO's
+edits to threshold voltage first. Its routed row gives the command's
+checks on the route database (`--only`); its ECO's route was found not to
+converge on a probe and was not run on the release build.
+

@@ -17,23 +17,25 @@ register port).
 
 ![fcu_top routed](doc/fcu_top_routed.png)
 
-The top of run `fcu_top_clock_mux`, 381.1 by 244.1 um, routed: the eight
-partitions in two rows, the north row R0 and the south row R180, the spine
-between them with the ten SRAMs in one row and the top's own logic, the
-cell bus port buffers in the 10.8 um west margin and the bus turn in the
-12 um east column.
+The top of run `fcu_top_scan_tree_eco`, 381.1 by 244.1 um, routed: the
+eight partitions in two rows, the north row R0 and the south row R180, the
+spine between them with the ten SRAMs in one row and the top's own logic,
+the cell bus port buffers in the 10.8 um west margin and the bus turn in
+the 12 um east column.
 
 **Status: not signed off.** The RTL is frozen and both testbenches pass,
 with coverage and mutants above their bars at both levels. The partition
 `fcu_port` is signed off: its whole `signoff` run gives SIGNOFF PASS (run
-record `fcu_port_input_hold`, commit 5da75ea). The top `fcu_top` now has
-its clock multiplexers beside the partition pins, one `core_clk` tree, the
-12 um east column and the partitions' pins on the top's tracks (run record
-`fcu_top_clock_mux`). Its release build reached detailed routing with 62
-router markers left, and the command's timing and electrical checks on the
-route database miss setup by 59.2 ps, hold by 11.9 ps and slew at 580
-pins. No whole `signoff` run has judged it yet. Open items
-stand in `signoff/pending`.
+record `fcu_port_input_hold`, commit 5da75ea). The top `fcu_top` has its
+clock multiplexers beside the partition pins, one `core_clk` tree, the
+12 um east column, the partitions' pins on the top's tracks and a buffered
+`scan_mode` tree. Its release build of run `fcu_top_scan_tree_eco` routed
+with 72 router markers, and the command's timing and electrical checks on
+the route database miss setup by 49.9 ps (132 endpoints), hold by 11.0 ps
+and slew at 282 pins. The ECO on the routed database was stopped: an ECO
+of about 400 cells did not converge in its route (run record
+`fcu_top_scan_tree_eco`, section 4). No whole `signoff` run has judged the
+top yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -55,13 +57,13 @@ as the table says.
 | `fcu_port` cells and outline | about 24,000; at most 6,650 um2 | 24,493 synthesized; 4,262.3 um2 of cells; die 6,644.4 um2 | same |
 | `fcu_top` outline | at most 93,100 um2, channels and column at most 12 um | 381.132 x 244.080 um = 93,025 um2, east column 11.988 um | `fcu_top_clock_mux` |
 | `fcu_top` partition pins on tracks | every M4, M5 and M6 pin | floorplan check passes on both rows | same, `scripts/check_floorplan.tcl` |
-| `fcu_top` global route | no overflow | 0 | same |
-| `fcu_top` setup and hold, global route estimate | met | setup +19.2 ps (func, SS); hold +5.7 ps (func, FF) | same |
-| `fcu_top` core_clk tree, global route estimate | 600 ps, skew 100 ps flat | partition pins 358.9 to 370.4 ps; top registers mean 521.8 ps; partition registers 493.8 to 505.3 ps with the view's own latency | same |
-| `fcu_top` cfg_clk insertion | 420 ps | 369.0 to 371.8 ps, global route estimate | same |
-| `fcu_top` detailed route | no marker | 62 router markers after 12 iterations (M6 spacing 32, M6 shorts 11), against 5,570 in run `fcu_top_column_route` (open) | same |
+| `fcu_top` global route | no overflow | 34 edges after 12 congestion iterations, 12 of them one net on the zero-capacity row at the spine edge of `u_port_2` (open; the route admits 40) | `fcu_top_scan_tree_eco` |
+| `fcu_top` setup and hold, global route estimate | met | setup +41.0 ps (func, SS, repaired with a 40 ps margin); hold +10.0 ps (func, FF) | same |
+| `fcu_top` core_clk tree, global route estimate | 600 ps, skew 100 ps flat | partition pins 358.2 to 371.2 ps; top registers mean 501.9 ps; partition registers 493.0 to 506.0 ps with the view's own latency | same |
+| `fcu_top` cfg_clk insertion | 420 ps | 345.5 to 348.3 ps, global route estimate | same |
+| `fcu_top` detailed route | no marker | 72 router markers after 12 iterations (M6 spacing 28, M6 shorts 20), against 62 in run `fcu_top_clock_mux` (open) | same |
 | `fcu_top` logic checks on a final netlist | pass | rtl, equiv and gatesim pass; four-state reset simulation passes; scan shift through 8 chains of 47,392 registers passes | `fcu_top_clock_mux` probe |
-| `fcu_top` routed timing and electrical, the command's extraction | met | setup -59.2 ps on 761 endpoints (func, SS); hold -10.1 ps (func, FF) and -11.9 ps at `cfg_clk_out` (shift, FF); slew over 320 ps at 580 pins, mostly the unbuffered `scan_mode` net to the clock multiplexers (open) | `fcu_top_clock_mux`, route database, `signoff --only` |
+| `fcu_top` routed timing and electrical, the command's extraction | met | setup -49.9 ps on 132 endpoints (func, SS); hold -11.0 ps (func and shift, FF) and -5.1 ps at `cfg_clk_out` (shift, FF); slew over 320 ps at 282 pins, worst the bus nets into the turn buffers (517 ps); the `scan_mode` net is buffered (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
 | `fcu_top` LVS, DRC, IR drop at the bump points, whole sign-off | met | not yet run on the release build | |
 | cell bus cycles, partition | exactly 2 | 2 | partition testbench |
 | cell bus cycles, top | exactly 16 | 16 | top testbench |
@@ -76,7 +78,8 @@ The top's own logic is larger than planned (26,890 cells synthesized
 against 17,000), mostly the 16 crossbar skid buffers, the eight stage-2
 arbiters with their write registers, and the read-ahead and result
 registers of the sweep and merge. Its hold repair added 8,990 buffers in
-the release build, 4,947 of them in mode `shift`.
+the release build of run `fcu_top_clock_mux`, 4,947 of them in mode
+`shift`, and 8,626 up to the global route in run `fcu_top_scan_tree_eco`.
 
 ## Test command
 
