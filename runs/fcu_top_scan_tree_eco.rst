@@ -241,3 +241,27 @@ hold, FF                    -10.1 ps (48)           -11.0 ps (91)
 `cfg_clk_out` hold, shift   -11.9 ps                -5.1 ps
 slew over 320 ps, SS        580 pins                282 pins
 ==========================  ======================  ======================
+
+8 Not checked, and what follows from this run
+=============================================
+
+No ECO database of this run exists, so the final stage, the GDS and a
+whole sign-off ran only on the route database (section 7). The flat
+timing, clock and Gray reports, the scan shift and the four-state reset
+simulation were not run on this build; the last ones to pass are those
+on the probe's final netlist of run `fcu_top_clock_mux`.
+
+What the figures point to:
+
+* A routed ECO can carry a few dozen new cells, not hundreds (section 4).
+  Slew and hold must be met with their margins at the global route:
+  slew lost up to 197 ps from that estimate to the extraction on the bus
+  nets into the turn buffers (517 ps against the repair's 320 ps less
+  15%), and hold 21 ps (+10.0 ps to -11.0 ps at FF).
+* Setup lost 91 ps (+41.0 ps to -49.9 ps), more than the 78 ps of the run
+  before. Threshold voltage swaps alone closed it on the ECO's estimate
+  (section 6), and they touch no wire.
+* The gcell row along the spine edge of `u_port_2` has no capacity and
+  carries a net in both runs; its short to VSS comes back in each route.
+* Each attempt of the ECO's route costs 4.5 minutes of pin access before
+  it can fail on a pin without access point (DRT-1231).
