@@ -254,10 +254,11 @@ on the probe's final netlist of run `fcu_top_clock_mux`.
 What the figures point to:
 
 * A routed ECO can carry a few dozen new cells, not hundreds (section 4).
-  Slew and hold must be met with their margins at the global route:
-  slew lost up to 197 ps from that estimate to the extraction on the bus
-  nets into the turn buffers (517 ps against the repair's 320 ps less
-  15%), and hold 21 ps (+10.0 ps to -11.0 ps at FF).
+  Slew and hold must be met with their margins at the global route. The
+  global route's electrical repair ended with no slew over 272 ps (the
+  320 ps limit less its 15% margin) on its estimate, and the extraction
+  gives 517 ps on the bus nets into the turn buffers; hold went from
+  +10.0 ps to -11.0 ps at FF.
 * Setup lost 91 ps (+41.0 ps to -49.9 ps), more than the 78 ps of the run
   before. Threshold voltage swaps alone closed it on the ECO's estimate
   (section 6), and they touch no wire.
