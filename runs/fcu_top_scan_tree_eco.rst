@@ -204,6 +204,23 @@ the ECO probe, whose route did not converge (section 4), so the session
 was stopped before its route. The final stage, GDS and a whole sign-off
 did not run on an ECO database.
 
+A probe then repaired setup by threshold voltage alone on the route
+database (a side script with the ECO's own commands: the route's
+extraction, both corners, `repair_timing -setup -sequence vt_swap` with a
+5 ps margin), passed it through the final stage and judged it by the
+command's slack and electrical checks (`--only`)::
+
+   threshold voltage swaps: 40, other changes: 0
+   figures: period_ns=1 setup_slack_ns=0.006852 hold_slack_ns=-0.013016
+   fail hold/func/FF: -0.013016 ns (at least 0), g_ingress[15].u_ingress.head_bank_q[0]$_SDFFCE_PP0P_/QN
+        to g_bank[0].u_bank.write_data_q[19]$_DFFE_PP_/D; 103 of 13636 endpoints miss
+   fail output_hold/shift/FF: -0.005065 ns (at least 0), test_clk to cfg_clk_out
+   fail slew/func/SS: 279 pins over; worst turn_buffer_22298/A 0.5173 ns (at most 0.32)
+
+Setup is met on the command's extraction (+6.9 ps) with 40 cells swapped
+and no wire touched. Hold at FF lost 2 ps on the faster cells (103
+endpoints), and slew is unchanged.
+
 7 The command's checks on the route database
 ============================================
 
@@ -222,6 +239,24 @@ routing, ir, drc, lvs, antenna) on the command's own extraction::
         g_ingress[4].u_ingress.skid_q[17]$_DFFE_PP_/D; 91 of 13636 endpoints miss
    fail hold/func/TT: -0.002809 ns (at least 0), u_port_4/scan_out[3] to u_reg_file.overflows_q[8][6]$_DFF_P_/SI
    fail output_hold/shift/FF: -0.005136 ns (at least 0), test_clk to cfg_clk_out
+
+The layout checks of the same run::
+
+   FAIL  routing      4 of 16 items passed
+        fail shorts: 18 shorts: net10078 to net5471 on M2 at 211.077 143.217 um, ...
+        fail rules/Metal_Spacing/M6: 28, rules/Short/M6: 20, and 20 more on M2 to M4
+   FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 6.0844 % (at most 2), 42.6 mV at turn_buffer_179141 (371.007, 198.45)
+        fail drop/VSS: 5.961 % (at most 2), 41.7 mV at turn_buffer_188132 (371.061, 198.72)
+   FAIL  lvs          6 of 7 items passed
+        fail shorts: 7 shorts: VDD to VSS to _03561_ to _20279_, net16980 to net4463 to net4767, ...
+
+The routing and LVS misses are the router's markers. The static drop is
+new: it is the first IR figure of the top at the bump points, and its
+worst lies at the bus turn buffers in the east column, where the supply
+stage takes the M6 and M7 straps off so that the 320 upright bus nets
+have the layers; those cells draw through the M1 and M2 rails and the M5
+straps alone.
 
 The `scan_mode` net no longer appears among the slew misses (2.8 ns at
 the multiplexers' selects before). The worst slews are now the cell bus
@@ -260,9 +295,12 @@ What the figures point to:
   gives 517 ps on the bus nets into the turn buffers; hold went from
   +10.0 ps to -11.0 ps at FF.
 * Setup lost 91 ps (+41.0 ps to -49.9 ps), more than the 78 ps of the run
-  before. Threshold voltage swaps alone closed it on the ECO's estimate
-  (section 6), and they touch no wire.
+  before. Threshold voltage swaps alone closed it, on the command's
+  extraction too (+6.9 ps with 40 cells, section 6), and they touch no
+  wire.
 * The gcell row along the spine edge of `u_port_2` has no capacity and
   carries a net in both runs; its short to VSS comes back in each route.
 * Each attempt of the ECO's route costs 4.5 minutes of pin access before
   it can fail on a pin without access point (DRT-1231).
+* The east column needs a supply for its turn buffers: 6.08% of static
+  drop there against the top's 2%.
