@@ -32,7 +32,9 @@ clock multiplexers beside the partition pins, one `core_clk` tree, the
 `scan_mode` tree. Its release build of run `fcu_top_scan_tree_eco` routed
 with 72 router markers, and the command's timing and electrical checks on
 the route database miss setup by 49.9 ps (132 endpoints), hold by 11.0 ps
-and slew at 282 pins. The ECO on the routed database was stopped: an ECO
+and slew at 282 pins, and its static drop is 6.08% at the east column
+against 2%. Threshold voltage swaps alone met setup on a probe of that
+database. The ECO on the routed database was stopped: an ECO
 of about 400 cells did not converge in its route (run record
 `fcu_top_scan_tree_eco`, section 4). No whole `signoff` run has judged the
 top yet. Open items stand in `signoff/pending`.
@@ -64,7 +66,9 @@ as the table says.
 | `fcu_top` detailed route | no marker | 72 router markers after 12 iterations (M6 spacing 28, M6 shorts 20), against 62 in run `fcu_top_clock_mux` (open) | same |
 | `fcu_top` logic checks on a final netlist | pass | rtl, equiv and gatesim pass; four-state reset simulation passes; scan shift through 8 chains of 47,392 registers passes | `fcu_top_clock_mux` probe |
 | `fcu_top` routed timing and electrical, the command's extraction | met | setup -49.9 ps on 132 endpoints (func, SS); hold -11.0 ps (func and shift, FF) and -5.1 ps at `cfg_clk_out` (shift, FF); slew over 320 ps at 282 pins, worst the bus nets into the turn buffers (517 ps); the `scan_mode` net is buffered (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
-| `fcu_top` LVS, DRC, IR drop at the bump points, whole sign-off | met | not yet run on the release build | |
+| `fcu_top` IR drop at the bump points | 2% | 6.08% on VDD, worst at the bus turn buffers in the east column, whose M6 and M7 straps the supply stage takes off (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
+| `fcu_top` LVS | pass | 6 of 7 items pass; 7 shorts at the router's markers (open) | same |
+| `fcu_top` DRC, whole sign-off | met | not yet run on an ECO database | |
 | cell bus cycles, partition | exactly 2 | 2 | partition testbench |
 | cell bus cycles, top | exactly 16 | 16 | top testbench |
 | sweep cycles | 256 or less | 256 | top testbench `sweep` |
