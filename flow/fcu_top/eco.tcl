@@ -167,7 +167,8 @@ proc output_hold_slack {port} {
     if {![llength $paths]} {
         return 1e30
     }
-    return [expr {1e12 * [get_property [lindex $paths 0] slack]}]
+    # The property is in the user's time unit; sta::time_ui_sta gives seconds.
+    return [expr {1e12 * [sta::time_ui_sta [get_property [lindex $paths 0] slack]]}]
 }
 if {$mode eq "shift"} {
     set cfg_mux    [get_cells u_cfg_clk_mux.u_select]
