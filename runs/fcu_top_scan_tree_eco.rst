@@ -302,5 +302,9 @@ What the figures point to:
   carries a net in both runs; its short to VSS comes back in each route.
 * Each attempt of the ECO's route costs 4.5 minutes of pin access before
   it can fail on a pin without access point (DRT-1231).
+* The ECO's delay ahead of the `cfg_clk` multiplexer's test input was
+  tried on the route database in mode shift at FF, without a route: the
+  flow's own extraction read `cfg_clk_out` hold at -19.6 ps (the command's
+  -5.1 ps), -6.4 ps after one buffer and +6.9 ps after two.
 * The east column needs a supply for its turn buffers: 6.08% of static
   drop there against the top's 2%.
