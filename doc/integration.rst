@@ -288,6 +288,11 @@ Port               Dir    Function
 `test_clk`         in     shift clock, 10.0 ns
 =================  =====  ===========================================================
 
+Inside the top, `scan_mode` drives one port buffer and a tree of eight
+buffers to its 79 loads: the 34 clock multiplexers' selects, the eight
+partitions' `scan_mode` pins and the reset bypasses (run record
+`fcu_top_scan_tree_eco`). The port's load is that one buffer.
+
 Mode `shift` is `scan_mode` and `scan_en` both at 1, with every flop of both
 levels on `test_clk`. Only shift is constrained and signed off. Capture
 (`scan_mode` 1, `scan_en` 0) has no SDC of its own and has not been timed.
