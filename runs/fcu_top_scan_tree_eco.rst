@@ -37,7 +37,8 @@ twice (run record `fcu_top_clock_mux`, section 6).
 * With a port buffer and the case analysis kept, `repair_design` again
   left the buffer's net alone: it skips a held net.
 * With the port buffer and the case analysis lifted for the repair alone,
-  it built a tree of seven buffers (9, 5, 5, 13, 16, 5, 17 and 16 loads)
+  it built a tree of the port buffer and seven more (9, 5, 5, 13, 16, 5,
+  17 and 16 loads)
   and left no slew violation on the probe's estimate.
 
 OpenSTA reports the held net's slew all the same (3.9 ns at the selects on
