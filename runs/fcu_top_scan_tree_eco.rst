@@ -251,8 +251,15 @@ The layout checks of the same run::
         fail drop/VSS: 5.961 % (at most 2), 41.7 mV at turn_buffer_188132 (371.061, 198.72)
    FAIL  lvs          6 of 7 items passed
         fail shorts: 7 shorts: VDD to VSS to _03561_ to _20279_, net16980 to net4463 to net4767, ...
+   FAIL  drc          3 of 4 items passed, 2735 s
+        fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (369.15, 201.72) in fcu_top, (369.15, 201.76) in fcu_top
 
-The routing and LVS misses are the router's markers. The static drop is
+The clocks check had not ended when this record was written, after more
+than 50 minutes, and gives no figure here. The DRC deck ran in 195 windows
+for 46 minutes.
+
+The routing and LVS misses are the router's markers; the kit's deck finds
+only two bends of an M6 wire at the bus turn. The static drop is
 new: it is the first IR figure of the top at the bump points, and its
 worst lies at the bus turn buffers in the east column, where the supply
 stage takes the M6 and M7 straps off so that the 320 upright bus nets

@@ -68,7 +68,8 @@ as the table says.
 | `fcu_top` routed timing and electrical, the command's extraction | met | setup -49.9 ps on 132 endpoints (func, SS); hold -11.0 ps (func and shift, FF) and -5.1 ps at `cfg_clk_out` (shift, FF); slew over 320 ps at 282 pins, worst the bus nets into the turn buffers (517 ps); the `scan_mode` net is buffered (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
 | `fcu_top` IR drop at the bump points | 2% | 6.08% on VDD, worst at the bus turn buffers in the east column, whose M6 and M7 straps the supply stage takes off (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
 | `fcu_top` LVS | pass | 6 of 7 items pass; 7 shorts at the router's markers (open) | same |
-| `fcu_top` DRC, whole sign-off | met | not yet run on an ECO database | |
+| `fcu_top` DRC | no marker | 2 markers of M6.AUX.3 (M6 may not bend) at the bus turn (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
+| `fcu_top` whole sign-off | SIGNOFF PASS | not yet run | |
 | cell bus cycles, partition | exactly 2 | 2 | partition testbench |
 | cell bus cycles, top | exactly 16 | 16 | top testbench |
 | sweep cycles | 256 or less | 256 | top testbench `sweep` |
