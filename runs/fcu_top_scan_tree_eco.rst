@@ -254,9 +254,12 @@ The layout checks of the same run::
    FAIL  drc          3 of 4 items passed, 2735 s
         fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (369.15, 201.72) in fcu_top, (369.15, 201.76) in fcu_top
 
-The clocks check had not ended when this record was written, after more
-than 50 minutes, and gives no figure here. The DRC deck ran in 195 windows
-for 46 minutes.
+   FAIL  clocks       11 of 13 items passed, 3594 s
+        fail slew/func/TT: 65.633 ps (at most 60), g_bank[2].u_bank.write_data_q[24]$_DFFE_PP_/CLK; 5 of 4540 pins over
+   figures: die_area_um2=93027 core_area_um2=91681 cell_area_um2=5021.9 wire_length_um=5.36e+05
+
+The DRC deck ran in 195 windows for 46 minutes, and the clocks check for
+an hour. The clock slew miss is at 5 register clock pins of bank 2 at TT.
 
 The routing and LVS misses are the router's markers; the kit's deck finds
 only two bends of an M6 wire at the bus turn. The static drop is

@@ -66,6 +66,7 @@ as the table says.
 | `fcu_top` detailed route | no marker | 72 router markers after 12 iterations (M6 spacing 28, M6 shorts 20), against 62 in run `fcu_top_clock_mux` (open) | same |
 | `fcu_top` logic checks on a final netlist | pass | rtl, equiv and gatesim pass; four-state reset simulation passes; scan shift through 8 chains of 47,392 registers passes | `fcu_top_clock_mux` probe |
 | `fcu_top` routed timing and electrical, the command's extraction | met | setup -49.9 ps on 132 endpoints (func, SS); hold -11.0 ps (func and shift, FF) and -5.1 ps at `cfg_clk_out` (shift, FF); slew over 320 ps at 282 pins, worst the bus nets into the turn buffers (517 ps); the `scan_mode` net is buffered (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
+| `fcu_top` clock slew, the command's clocks check | 60 ps at the register pins | 65.6 ps at TT at 5 of 4,540 pins in bank 2; 11 of 13 items pass (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
 | `fcu_top` IR drop at the bump points | 2% | 6.08% on VDD, worst at the bus turn buffers in the east column, whose M6 and M7 straps the supply stage takes off (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
 | `fcu_top` LVS | pass | 6 of 7 items pass; 7 shorts at the router's markers (open) | same |
 | `fcu_top` DRC | no marker | 2 markers of M6.AUX.3 (M6 may not bend) at the bus turn (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
