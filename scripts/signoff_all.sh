@@ -24,11 +24,38 @@ step() {
     fi
 }
 
-# Layouts
-step build make signoff-build
+# step_start NAME COMMAND...: runs one step in the background
+declare -A step_pid step_started
+step_start() {
+    local name=$1
+    shift
+    step_started[$name]=$SECONDS
+    "$@" >"build/signoff_all/$name.log" 2>&1 &
+    step_pid[$name]=$!
+}
 
-# The command on each level
-step signoff_fcu_port make signoff-port
+# step_finish NAME: waits for a background step and counts its outcome
+step_finish() {
+    local name=$1
+    if wait "${step_pid[$name]}"; then
+        passed=$((passed + 1))
+        echo "pass  $name  ($((SECONDS - step_started[$name])) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name  ($((SECONDS - step_started[$name])) s), last lines of build/signoff_all/$name.log:"
+        tail -n 15 "build/signoff_all/$name.log"
+    fi
+}
+
+# Layouts, and the command on the partition while the top is built on its
+# views. A failed partition stops neither: the top's build then fails on
+# its own, and both are listed.
+step build_port make port-gds port-views PORT_VIEW_DB=6_final.odb
+step_start signoff_fcu_port make signoff-port
+step build_top make top-gds
+step_finish signoff_fcu_port
+
+# The command on the top
 step signoff_fcu_top make signoff-top
 
 # Own checks

@@ -125,11 +125,26 @@ est::set_parasitics_src placement
 
 # Slew and capacitance keep 10% in hand, setup and hold 5 ps, since the
 # touched nets are judged on estimates until they are extracted again.
-if {$slew_misses || $cap_misses} {
+#
+# New buffers are allowed only for a few misses. On the old route of run
+# fcu_top_clock_mux an ECO of about 400 cells left 20,692 router markers
+# after its first iteration and 11,089 after its fifth, and on the route of
+# run fcu_top_scan_tree_eco the first session alone asked for 317 buffers
+# (178 for slew, 139 for hold). Beyond the caps below the misses are left to
+# the global route's margins and listed, and only threshold voltage, size
+# and pin order are changed.
+set buffer_cap_slew 40
+set buffer_cap_hold 40
+set hold_failing [sta::endpoint_violation_count min]
+if {($slew_misses || $cap_misses) && $slew_misses + $cap_misses <= $buffer_cap_slew} {
     buffer_scan_mode
     free_scan_mode
     repair_design -slew_margin 10 -cap_margin 10
     hold_scan_mode $mode
+} elseif {$slew_misses || $cap_misses} {
+    set line "electrical repair skipped: $slew_misses slew and $cap_misses capacitance misses, more than $buffer_cap_slew"
+    puts $line
+    puts $report $line
 }
 
 # Setup is repaired by threshold voltage, size and pin order alone, so that
@@ -187,8 +202,12 @@ if {$mode eq "shift"} {
     }
 }
 
-if {$hold_worst < 0} {
+if {$hold_worst < 0 && $hold_failing <= $buffer_cap_hold} {
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+} elseif {$hold_worst < 0} {
+    set line "hold repair skipped: $hold_failing endpoints miss, more than $buffer_cap_hold"
+    puts $line
+    puts $report $line
 }
 set line [format "after the edits, on estimates for the touched nets: setup %.1f ps, hold %.1f ps, %d slew violations" \
               [slack_ps max] [slack_ps min] [sta::max_slew_violation_count]]

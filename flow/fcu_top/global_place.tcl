@@ -4,6 +4,7 @@
 
 source flow/fcu_top/views.tcl
 source flow/fcu_top/regions.tcl
+source flow/fcu_top/turn.tcl
 
 read_top_views
 read_db $build/2_6_scan.odb
@@ -36,6 +37,10 @@ if {![llength $crossbar_fences]} {
     global_placement -timing_driven -density $place_density \
         -max_phi_coef 1.03 -disable_revert_if_diverge
     drop_fences
+}
+center_turn_buffers
+if {[llength $stage_failures]} {
+    stage_verdict global_place
 }
 
 # ============================================================================

@@ -6,6 +6,7 @@ source flow/fcu_top/views.tcl
 source flow/fcu_top/clocks.tcl
 source flow/fcu_top/report.tcl
 source flow/fcu_top/scan_mode.tcl
+source flow/fcu_top/hold_derate.tcl
 
 read_top_views
 read_db $build/4_5_hold_shift.odb
@@ -120,11 +121,16 @@ set_false_path -hold -from [get_clocks {cfg_clk cfg_clk_out}]
 # estimate (run record fcu_port_signoff_eco). The top's route lost 78 ps
 # of setup against this estimate (+19.2 ps here, -59.2 ps extracted, run
 # record fcu_top_clock_mux); the setup margin takes half of it, and the
-# ECO's sizing the rest.
+# ECO's sizing the rest. In run fcu_top_scan_tree_eco the command's
+# extraction read 283 pins over the 320 ps slew limit, up to 1.75 times
+# this estimate on spine nets (net _01903_: 33.4 fF and 3.7 kOhm
+# extracted), where the estimate had left none over 272 ps; the slew
+# margin is 30% since then, and the capacitance margin 20%. The bus turn
+# nets, the rest of those misses, are halved by turn.tcl.
 set setup_margin 40
 set hold_margin  10
-set slew_margin  15
-set cap_margin   15
+set slew_margin  30
+set cap_margin   20
 
 # Each move of the repairs below routes its nets again, so that the
 # estimate stays that of a route. Without a pass limit the setup repair
@@ -158,7 +164,9 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 est::set_parasitics_src placement
+partition_hold_derate 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+partition_hold_derate 0
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion
 

@@ -5,6 +5,7 @@
 source flow/fcu_top/views.tcl
 source flow/fcu_top/clocks.tcl
 source flow/fcu_top/report.tcl
+source flow/fcu_top/hold_derate.tcl
 
 # HOLD_MODE names the SDC and FCU_CORNERS the corners, as in hold.tcl: the
 # divided clock cfg_clk is timed with one corner loaded, and mode shift has
@@ -38,7 +39,9 @@ est::set_parasitics_src placement
 # Setup violations are not allowed: the setup repair of grt.tcl is not run
 # again, and the last session loads the slow corner alone.
 set hold_margin 10
+partition_hold_derate 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+partition_hold_derate 0
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/[file rootname $output]_congestion.rpt

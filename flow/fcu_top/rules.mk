@@ -98,7 +98,8 @@ $(TOP)/2_5_pdn.odb: $(TOP)/2_4_taps.odb flow/fcu_top/pdn.tcl
 $(TOP)/2_6_scan.odb: $(TOP)/2_5_pdn.odb flow/fcu_top/scan.tcl
 	$(call top_stage,scan,2_6_scan)
 
-$(TOP)/3_1_global.odb: $(TOP)/2_6_scan.odb flow/fcu_top/global_place.tcl constraints/fcu_top_func.sdc
+$(TOP)/3_1_global.odb: $(TOP)/2_6_scan.odb flow/fcu_top/global_place.tcl flow/fcu_top/regions.tcl flow/fcu_top/turn.tcl \
+                      constraints/fcu_top_func.sdc
 	$(call top_stage,global_place,3_1_global)
 
 $(TOP)/3_2_detail.odb: $(TOP)/3_1_global.odb flow/fcu_top/detail_place.tcl
@@ -172,7 +173,7 @@ $(TOP)/4_4_hold_slow.odb: $(TOP)/4_3_hold_fast.odb flow/fcu_top/hold.tcl $(TOP_B
 $(TOP)/4_5_hold_shift.odb: $(TOP)/4_4_hold_slow.odb flow/fcu_top/hold.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
 	$(call top_back_stage,hold,4_5_hold_shift,HOLD_MODE=shift HOLD_INPUT=4_4_hold_slow.odb HOLD_OUTPUT=4_5_hold_shift.odb)
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_5_hold_shift.odb flow/fcu_top/grt.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
+$(TOP)/5_1_grt.odb: $(TOP)/4_5_hold_shift.odb flow/fcu_top/grt.tcl flow/fcu_top/scan_mode.tcl flow/fcu_top/hold_derate.tcl $(TOP_BACK_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_FILE=runs/fcu_top_grt_congestion.png \
 	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
@@ -188,13 +189,13 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/fcu_top/route.tcl $(TOP_BACK_TCL)
 # Hold on the global route's estimate, one mode or corner a session as in
 # the hold stages. The slow corner comes last and alone, where the hold
 # buffers meet setup. The route starts from its database.
-$(TOP)/5_1_grt_shift.odb: $(TOP)/5_1_grt.odb flow/fcu_top/grt_hold.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
+$(TOP)/5_1_grt_shift.odb: $(TOP)/5_1_grt.odb flow/fcu_top/grt_hold.tcl flow/fcu_top/hold_derate.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
 	$(call top_back_stage,grt_hold,5_1_grt_shift,HOLD_MODE=shift HOLD_INPUT=5_1_grt.odb HOLD_OUTPUT=5_1_grt_shift.odb)
 
-$(TOP)/5_1_grt_fast.odb: $(TOP)/5_1_grt_shift.odb flow/fcu_top/grt_hold.tcl $(TOP_BACK_TCL)
+$(TOP)/5_1_grt_fast.odb: $(TOP)/5_1_grt_shift.odb flow/fcu_top/grt_hold.tcl flow/fcu_top/hold_derate.tcl $(TOP_BACK_TCL)
 	$(call top_back_stage,grt_hold,5_1_grt_fast,HOLD_MODE=func FCU_CORNERS=fast HOLD_INPUT=5_1_grt_shift.odb HOLD_OUTPUT=5_1_grt_fast.odb)
 
-$(TOP)/5_1_grt_slow.odb: $(TOP)/5_1_grt_fast.odb flow/fcu_top/grt_hold.tcl $(TOP_BACK_TCL)
+$(TOP)/5_1_grt_slow.odb: $(TOP)/5_1_grt_fast.odb flow/fcu_top/grt_hold.tcl flow/fcu_top/hold_derate.tcl $(TOP_BACK_TCL)
 	$(call top_back_stage,grt_hold,5_1_grt_slow,HOLD_MODE=func FCU_CORNERS=slow HOLD_INPUT=5_1_grt_fast.odb HOLD_OUTPUT=5_1_grt_slow.odb)
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt_slow.odb
