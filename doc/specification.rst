@@ -312,10 +312,19 @@ from the east pins of `u_port_3` to those of `u_port_4`. The global router
 keeps a net on or above its lowest pin layer, and the turn's partition pins
 are on M4 and M6, so the 160 nets on M6 pins could run upright only on M7:
 160 nets on the 187 M7 tracks of the column. Each turn net therefore
-carries one buffer, which placement puts in the column beside one of the two
-partitions. Both parts of the net then have a pin on M1 and can use M3, M5
-and M7, with about 333, 250 and 187 tracks across the column. The column holds no
-other cells than these buffers and the tap cells. The top's M7 straps are
+carries one buffer in the column. Both parts of the net then have a pin on
+M1 and can use M3, M5 and M7, with about 333, 250 and 187 tracks across the
+column. Global placement put each buffer beside one of the two partitions,
+so that one partition output drove almost the whole run: the router laid
+such runs on M3, and in run `fcu_top_scan_tree_eco` 105 turn buffer inputs
+read up to 517 ps of slew against 320 ps, and the cluster of buffers in the
+north band drew its supply 40 um along the column's M5 straps (6.08% static
+drop). The buffers are therefore placed after global placement about the
+middle of the spine's height (122 um, the middle of every turn net, since
+the rows are mirrored), six abreast and spread over 30 um, where the
+spine's M6 straps cross the column. Each half of a run is then at most
+about 100 um long. The column holds no other cells than these buffers and
+the tap cells. The top's M7 straps are
 left out over the column, and its M6 straps are left out across the bus band
 in the west margin, the channels and the column, where they crossed the
 tracks of the straight bus.

@@ -21,6 +21,7 @@ step() {
         failed=$((failed + 1))
         echo "FAIL  $name  ($((SECONDS - started)) s), last lines of build/signoff_all/$name.log:"
         tail -n 15 "build/signoff_all/$name.log"
+        return 1
     fi
 }
 
@@ -48,15 +49,24 @@ step_finish() {
 }
 
 # Layouts, and the command on the partition while the top is built on its
-# views. A failed partition stops neither: the top's build then fails on
-# its own, and both are listed.
-step build_port make port-gds port-views PORT_VIEW_DB=6_final.odb
-step_start signoff_fcu_port make signoff-port
-step build_top make top-gds
-step_finish signoff_fcu_port
-
-# The command on the top
-step signoff_fcu_top make signoff-top
+# views, then on the top beside it. A failed partition stops neither: the
+# top's build then fails on its own, and both are listed.
+# A level whose build failed is not judged, so that no older database of
+# it is.
+if step build_port make port-gds port-views PORT_VIEW_DB=6_final.odb; then
+    step_start signoff_fcu_port make signoff-port
+fi
+if step build_top make top-gds; then
+    step_start signoff_fcu_top make signoff-top
+fi
+for level in fcu_port fcu_top; do
+    if [ -n "${step_pid[signoff_$level]:-}" ]; then
+        step_finish "signoff_$level"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  signoff_$level  (not run: its build failed)"
+    fi
+done
 
 # Own checks
 step scan_shift_fcu_port make port-scan-shift
