@@ -81,13 +81,16 @@ proc slack_ps {check} {
 
 set setup_worst   [slack_ps max]
 set setup_failing [sta::endpoint_violation_count max]
+# Counted here, on the extracted wires: once the incremental global route
+# has started, the count stopped the session with signal 11.
+set hold_failing  [sta::endpoint_violation_count min]
 set hold_worst    [slack_ps min]
 free_scan_mode
 set slew_misses   [sta::max_slew_violation_count]
 set cap_misses    [sta::max_capacitance_violation_count]
 hold_scan_mode $mode
-set summary [format "setup %.1f ps on %d endpoints, hold %.1f ps, %d slew and %d capacitance violations" \
-                 $setup_worst $setup_failing $hold_worst $slew_misses $cap_misses]
+set summary [format "setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints, %d slew and %d capacitance violations" \
+                 $setup_worst $setup_failing $hold_worst $hold_failing $slew_misses $cap_misses]
 puts "on extracted wires ($mode, $corners): $summary"
 
 set report [open $build/reports/${step}.rpt w]
@@ -135,7 +138,6 @@ est::set_parasitics_src placement
 # and pin order are changed.
 set buffer_cap_slew 40
 set buffer_cap_hold 40
-set hold_failing [sta::endpoint_violation_count min]
 if {($slew_misses || $cap_misses) && $slew_misses + $cap_misses <= $buffer_cap_slew} {
     buffer_scan_mode
     free_scan_mode
