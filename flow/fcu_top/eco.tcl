@@ -136,8 +136,18 @@ est::set_parasitics_src placement
 # (178 for slew, 139 for hold). Beyond the caps below the misses are left to
 # the global route's margins and listed, and only threshold voltage, size
 # and pin order are changed.
-set buffer_cap_slew 40
-set buffer_cap_hold 40
+#
+# Wire edits are off altogether. In run fcu_top_turn_hold the first
+# session's edit (40 hold buffers for 3 endpoints, 65 threshold voltage
+# swaps, and the 43 nets of the route's 51 markers routed again) stopped
+# on a pin without access point, and its second attempt went 3,769, 1,705,
+# 1,605, 1,399, 1,348 and 1,330 markers in six iterations. With wire edits
+# off, a session changes threshold voltage alone, which keeps every cell's
+# layout and every wire, and routes nothing; the slew, hold and marker
+# misses that only new wires could mend are listed in the session's report.
+set wire_edits 0
+set buffer_cap_slew [expr {$wire_edits ? 40 : 0}]
+set buffer_cap_hold [expr {$wire_edits ? 40 : 0}]
 if {($slew_misses || $cap_misses) && $slew_misses + $cap_misses <= $buffer_cap_slew} {
     buffer_scan_mode
     free_scan_mode
@@ -166,7 +176,7 @@ if {$setup_worst < $setup_reach || $setup_failing > $setup_endpoints} {
     # stay and nothing is routed again. Sizes and pin order come after it,
     # for what it leaves.
     repair_timing -setup -setup_margin 5 -sequence "vt_swap" -skip_last_gasp
-    if {[slack_ps max] < 0} {
+    if {$wire_edits && [slack_ps max] < 0} {
         repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_last_gasp
     }
 }
@@ -187,7 +197,11 @@ proc output_hold_slack {port} {
     # The property is in the user's time unit; sta::time_ui_sta gives seconds.
     return [expr {1e12 * [sta::time_ui_sta [get_property [lindex $paths 0] slack]]}]
 }
-if {$mode eq "shift"} {
+if {$mode eq "shift" && !$wire_edits} {
+    set line [format "cfg_clk_out hold %.1f ps, left: no wire edits" [output_hold_slack cfg_clk_out]]
+    puts $line
+    puts $report $line
+} elseif {$mode eq "shift"} {
     set cfg_mux    [get_cells u_cfg_clk_mux.u_select]
     set test_input [get_pins -of_objects $cfg_mux -filter "lib_pin_name == B1"]
     lassign [[sta::sta_to_db_inst $cfg_mux] getLocation] mux_x mux_y
@@ -269,6 +283,38 @@ if {$removed_cells} {
     stage_fail "$removed_cells cells removed, whose nets are not followed"
 }
 
+# Without wire edits the threshold voltage swaps are applied to the input
+# database by a session of its own (apply_swaps.tcl), which loads no global
+# route: in this session repair_timing removed the detailed wires of the
+# swapped cells' nets (167 nets for 65 swaps in run fcu_top_turn_hold),
+# with the incremental global route that it needs here to run at all.
+if {!$wire_edits} {
+    if {$new_cells || $resized_cells} {
+        stage_fail "$new_cells new and $resized_cells resized cells without wire edits"
+    }
+    set swap_file $build/reports/${step}_swaps.txt
+    set file [open $swap_file w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict get $before_masters $name] ne $master} {
+            puts $file "$name $master"
+        }
+    }
+    close $file
+    close $report
+    stage_verdict eco_$step
+    set ::env(SWAP_INPUT)  $build/$input
+    set ::env(SWAP_LIST)   $swap_file
+    set ::env(SWAP_OUTPUT) $build/$output
+    set ::env(SWAP_STAGE)  eco_$step
+    if {[catch {exec openroad -no_init -exit -threads 1 flow/fcu_top/apply_swaps.tcl >@ stdout 2>@ stderr}]} {
+        puts "eco_$step: threshold voltage swaps not applied"
+        exit 1
+    }
+    exit
+}
+
 if {[catch {detailed_placement -max_displacement {2000 400}} message]} {
     write_db $build/${step}_failed.odb
     error "legalization failed, see ${step}_failed.odb: $message"
@@ -288,7 +334,11 @@ if {[catch {check_placement -verbose} message]} {
 # an unwrapped set.
 set marker_nets {}
 set drc_report $build/reports/[file rootname $input]_drc.rpt
-if {$markers_input} {
+if {$markers_input && !$wire_edits} {
+    set line "$markers_input router markers of the input left: no wire edits"
+    puts $line
+    puts $report $line
+} elseif {$markers_input} {
     if {![file exists $drc_report]} {
         stage_fail "$markers_input markers in $input, but no router report [file tail $drc_report]"
     } else {
@@ -320,7 +370,14 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -allow_congestion
+# The end of the incremental global route removes the detailed wires of
+# every net on a cell whose master changed, a threshold voltage swap
+# included (seen on _31653_, AO21x1 from L to R: its four nets lost their
+# wires). With no net to route it is therefore not ended, and a swapped
+# cell keeps its wires.
+if {[dict size $touched]} {
+    global_route -end_incremental -allow_congestion
+}
 global_connect
 
 # ============================================================================
@@ -409,6 +466,7 @@ if {$markers > $markers_before} {
 set kept 0
 set relaid 0
 set moved 0
+set lost 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial] || [dict exists $touched $name] || ![dict exists $before_wires $name]} continue
@@ -418,6 +476,11 @@ foreach net [$block getNets] {
         incr kept
     } elseif {$length == $new_length} {
         incr relaid
+    } elseif {$new_length == 0} {
+        incr lost
+        if {$lost <= 20} {
+            puts "wire lost: $name"
+        }
     } else {
         incr moved
         if {$moved <= 20} {
@@ -425,7 +488,10 @@ foreach net [$block getNets] {
         }
     }
 }
-set line "untouched nets: $kept wires kept, $relaid laid again at the same length, $moved moved"
+set line "untouched nets: $kept wires kept, $relaid laid again at the same length, $moved moved, $lost lost"
+if {$lost} {
+    stage_fail "$lost untouched nets lost their wires"
+}
 puts $line
 puts $report $line
 close $report

@@ -218,22 +218,22 @@ TOP_ECO     := openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/fcu_to
 .PHONY: top-eco
 top-eco: $(TOP)/5_3_eco.odb
 
-$(TOP)/5_3_eco_func.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/fcu_top/eco.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
+$(TOP)/5_3_eco_func.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=func ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_func.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco_func.log
 
-$(TOP)/5_3_eco_fast.odb: $(TOP)/5_3_eco_func.odb $(TOP)/5_3_eco_func.spef flow/fcu_top/eco.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
+$(TOP)/5_3_eco_fast.odb: $(TOP)/5_3_eco_func.odb $(TOP)/5_3_eco_func.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=func FCU_CORNERS=fast ECO_INPUT=5_3_eco_func.odb ECO_OUTPUT=5_3_eco_fast.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco_fast.log
 
-$(TOP)/5_3_eco_slow.odb: $(TOP)/5_3_eco_fast.odb $(TOP)/5_3_eco_fast.spef flow/fcu_top/eco.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
+$(TOP)/5_3_eco_slow.odb: $(TOP)/5_3_eco_fast.odb $(TOP)/5_3_eco_fast.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=func FCU_CORNERS=slow ECO_INPUT=5_3_eco_fast.odb ECO_OUTPUT=5_3_eco_slow.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco_slow.log
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco_slow.odb $(TOP)/5_3_eco_slow.spef flow/fcu_top/eco.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco_slow.odb $(TOP)/5_3_eco_slow.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=shift ECO_INPUT=5_3_eco_slow.odb ECO_OUTPUT=5_3_eco.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco.log
