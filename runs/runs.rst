@@ -51,6 +51,11 @@ fcu_top_scan_tree_eco  fcu_top     global        +41.0     0         +10.0   34 
 fcu_top_scan_tree_eco  fcu_top     routed,       -49.9     -1,001    -11.0   34        72     5,350 um2 cells at
                                    route db      core_clk            fast                     global route,
                                                                                               die 381.1 x 244.1 um
+fcu_top_turn_hold      fcu_top     global        +40.4     0         +10.0   34        n/a    5,402 um2 cells,
+                                   route         core_clk            fast                     die 381.1 x 244.1 um
+fcu_top_turn_hold      fcu_top     routed, ECO,  met       0         -2.0    34        51     5,402 um2 cells at
+                                   sign-off      core_clk            fast                     global route,
+                                                                                              die 381.1 x 244.1 um
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -92,3 +97,9 @@ edits to threshold voltage first. Its routed row gives the command's
 checks on the route database (`--only`); its ECO's route was found not to
 converge on a probe and was not run on the release build.
 
+Run `fcu_top_turn_hold` places the bus turn buffers at the spine's
+height, repairs hold at the global route with an extra margin on the paths
+that the partitions launch, and makes an ECO of threshold voltage swaps
+alone. Its routed row gives the command's whole run on the top from
+`make signoff` (commit 15f99b1, working build): SIGNOFF FAIL, with setup
+met for the first time at the top.
