@@ -194,7 +194,39 @@ Partition::
 and `signoff run signoff/fcu_port.toml --release` on the same build, in a
 folder of its own: SIGNOFF PASS. The top (lines shortened)::
 
-TOP_RESULT_BLOCK
+   OPEN  electrical   9 of 13 items passed
+        fail slew/func/SS: 51 pins over; worst place5671/A 0.4835 ns (at most 0.32), _39818_/C1 0.4583 ns
+        fail slew/func/TT: 1 pins over; worst place5671/A 0.344 ns (at most 0.32)
+   OPEN  slack        36 of 39 items passed
+        fail hold/func/FF: -0.001971 ns (at least 0), u_reg_file.mem_wdata_lo_q[25]$_SDFFE_PN0P_/QN
+             to g_bank[2].u_bank.u_bank.u_macro/wd_in[25]; 1 of 13636 endpoints miss
+        fail output_hold/shift/FF: -0.005749 ns (at least 0), test_clk to cfg_clk_out
+   OPEN  lvs          6 of 7 items passed
+        fail shorts: 10 shorts: VDD to _14507_, VSS to net5315 to net5382, ...
+   OPEN  routing      4 of 10 items passed
+        fail rules/Metal_Spacing/M6: 32, Short/M6: 12, Metal_Spacing/M3: 4, M4: 3; fail shorts: 11
+   OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 3.1011 % (at most 2), 21.7 mV at u_local_state.u_local_state.u_macro (98.053, 122.016)
+        fail drop/VSS: 2.3927 % (at most 2), 16.7 mV at u_merge.u_merge_state.u_macro (126.889, 121.632)
+   OPEN  clocks       11 of 13 items passed
+        fail slew/func/TT: 65.765 ps (at most 60), g_bank[2].u_bank.write_data_q[27]$_DFFE_PP_/CLK; 4 of 4540 pins over
+   OPEN  drc          3 of 4 items passed, 4703 s
+        fail rule/M6.AUX.3: 1 of 'M6 may not bend' at (211.12, 163.91) in fcu_top
+   FAIL  record       15 of 21 items passed
+        fail setup_slack_ns: 0.002366, recorded as -0.23847 (and five more figures of run fcu_top_column_route)
+   figures: ... die_area_um2=93027 core_area_um2=91681 cell_area_um2=5074.1 wire_length_um=5.3803e+05
+            power_mw=225.82 setup_slack_ns=0.002366 hold_slack_ns=-0.005749 ...
+   SIGNOFF FAIL fcu_top (not signed off): 22 passed; failed: record; open: routing, ir, drc, lvs, slack, clocks, electrical
+
+The other groups pass, among them rtl, equiv, gatesim, bench, coverage,
+crossings, structure, corners, parasitics, power, macros, grid, placement
+and levels. The record item failed because `runs/signoff.csv` still held
+the figures of run `fcu_top_column_route`; it now holds this run's. The
+DRC deck (195 of 975 windows, 78 minutes) finds one bend of M6, on the
+zero-capacity gcell row at the spine edge of `u_port_2`, where the router
+also leaves its short to VSS; the two bends at the bus turn of the run
+before are gone. The clock slew miss is still at 4 register clock pins of
+bank 2 at TT.
 
 Setup is met on the command's extraction in both modes at every corner,
 the first time for the top. Hold misses by 2.0 ps at FF on one endpoint,
@@ -238,8 +270,9 @@ clock report                FAIL    stops: no rising edge of core_clk at
                                     `u_port_0/g_lane[0].u_buffer/g_rd_gray_sync[0]
                                     .u_sync/meta_q$_DFF_P_/CLK`, a register on
                                     the net of the partition's core_clk pin
-summed IR drop              IRSUM_RESULT
-hand-off                    HANDOFF_RESULT
+summed IR drop              FAIL    3.461% (partition 0.360%, top 3.101%)
+                                    against 2.5%
+hand-off                    pass    `make handoff`: every view of both levels
 ==========================  ======  ==============================================
 
 `make flat-timing` stops at its first failing session, so the other three

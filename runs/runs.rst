@@ -53,7 +53,7 @@ fcu_top_scan_tree_eco  fcu_top     routed,       -49.9     -1,001    -11.0   34 
                                                                                               die 381.1 x 244.1 um
 fcu_top_turn_hold      fcu_top     global        +40.4     0         +10.0   34        n/a    5,402 um2 cells,
                                    route         core_clk            fast                     die 381.1 x 244.1 um
-fcu_top_turn_hold      fcu_top     routed, ECO,  met       0         -2.0    34        51     5,402 um2 cells at
+fcu_top_turn_hold      fcu_top     routed, ECO,  +2.4      0         -2.0    34        51     5,402 um2 cells at
                                    sign-off      core_clk            fast                     global route,
                                                                                               die 381.1 x 244.1 um
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
@@ -102,4 +102,5 @@ height, repairs hold at the global route with an extra margin on the paths
 that the partitions launch, and makes an ECO of threshold voltage swaps
 alone. Its routed row gives the command's whole run on the top from
 `make signoff` (commit 15f99b1, working build): SIGNOFF FAIL, with setup
-met for the first time at the top.
+met for the first time at the top (+2.4 ps at SS). Its hold figure is
+mode func at FF; `cfg_clk_out` misses by 5.7 ps in mode shift at FF.

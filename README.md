@@ -17,27 +17,35 @@ register port).
 
 ![fcu_top routed](doc/fcu_top_routed.png)
 
-The top of run `fcu_top_scan_tree_eco`, 381.1 by 244.1 um, routed: the
+The top of run `fcu_top_turn_hold`, 381.1 by 244.1 um, routed: the
 eight partitions in two rows, the north row R0 and the south row R180, the
 spine between them with the ten SRAMs in one row and the top's own logic,
-the cell bus port buffers in the 10.8 um west margin and the bus turn in
-the 12 um east column.
+the cell bus port buffers in the 10.8 um west margin and the bus turn
+buffers in the 12 um east column at the spine's height.
 
-**Status: not signed off.** The RTL is frozen and both testbenches pass,
-with coverage and mutants above their bars at both levels. The partition
-`fcu_port` is signed off: its whole `signoff` run gives SIGNOFF PASS (run
-record `fcu_port_input_hold`, commit 5da75ea). The top `fcu_top` has its
-clock multiplexers beside the partition pins, one `core_clk` tree, the
-12 um east column, the partitions' pins on the top's tracks and a buffered
-`scan_mode` tree. Its release build of run `fcu_top_scan_tree_eco` routed
-with 72 router markers, and the command's timing and electrical checks on
-the route database miss setup by 49.9 ps (132 endpoints), hold by 11.0 ps
-and slew at 282 pins, and its static drop is 6.08% at the east column
-against 2%. Threshold voltage swaps alone met setup on a probe of that
-database. The ECO on the routed database was stopped: an ECO
-of about 400 cells did not converge in its route (run record
-`fcu_top_scan_tree_eco`, section 4). No whole `signoff` run has judged the
-top yet. Open items stand in `signoff/pending`.
+**Status: not signed off. Release 1.0 is not signed off.** The RTL is
+frozen and both testbenches pass, with coverage and mutants above their
+bars at both levels. The partition `fcu_port` is signed off: SIGNOFF PASS
+in the `make signoff` run of run `fcu_top_turn_hold` (commit 15f99b1,
+working build), and with `--release` on the same build. The top `fcu_top`
+was built and judged whole by the same `make signoff` run: SIGNOFF FAIL.
+Setup is met on the command's extraction; it misses hold by 2.0 ps on one
+endpoint and `cfg_clk_out` by 5.7 ps in mode shift, slew at 51 pins, 10
+LVS shorts and the routing check at the router's 51 markers, and its
+static drop is 3.10% against 2%; flat timing of the hierarchy misses
+setup by 65.8 ps on `core_clk`. The ECO on the routed database changes
+threshold voltage alone, since routed ECOs of a few dozen cells did not
+converge. This `make signoff` ran in the working build, whose partition
+stages were made earlier from the same inputs; the run from a clean
+checkout into an empty `build/` was stopped in the top's global route for
+time (run record `fcu_top_turn_hold`, section 8). The `make signoff` run
+was stopped once the command's runs had ended, and the project's own checks
+were run by their own targets on the same build and commit (section 7):
+scan shift, four-state reset, SLVT share, Gray report and `make handoff`
+pass; flat timing, the clock report and the summed IR drop fail. The tag
+`v1.0` marks this state: a release that is not signed off, whose build
+inputs are those of commit 15f99b1. Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -45,13 +53,13 @@ Each figure names the run that made it. Timing is at the slow corner (SS,
 0.63 V, 100 C) unless a fast-corner (FF) figure is named, with the 5% derate
 and the uncertainties of the specification. The partition's figures are
 the `signoff` command's, on its own extraction. The top's are the flow's,
-on the global route's estimate, or the command's on the route database,
-as the table says.
+on the global route's estimate, or the command's on the final database of
+the ECO, as the table says.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `fcu_port_input_hold` |
-| `fcu_port` setup and hold, routed | met in both modes at SS, TT and FF | setup +26.1 ps (func, SS); hold +11.2 ps (func and shift, FF) | same |
+| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; SIGNOFF PASS with `--release` | `fcu_top_turn_hold`, `make signoff` (the partition database of `fcu_port_input_hold`) |
+| `fcu_port` setup and hold, routed | met in both modes at SS, TT and FF | setup +26.1 ps (func, SS); hold +11.2 ps (func and shift, FF) | `fcu_port_input_hold`, judged again in `fcu_top_turn_hold` |
 | `fcu_port` slew, capacitance | Liberty and SDC | worst slew 269.9 ps against 320 ps; capacitance met | same |
 | `fcu_port` routing, DRC and LVS | no marker | 0 router markers, 0 DRC markers outside the stock rules, LVS passes | same |
 | `fcu_port` static IR drop | 0.5% share of 2.5% | 0.360% | same |
@@ -59,33 +67,40 @@ as the table says.
 | `fcu_port` cells and outline | about 24,000; at most 6,650 um2 | 24,493 synthesized; 4,262.3 um2 of cells; die 6,644.4 um2 | same |
 | `fcu_top` outline | at most 93,100 um2, channels and column at most 12 um | 381.132 x 244.080 um = 93,025 um2, east column 11.988 um | `fcu_top_clock_mux` |
 | `fcu_top` partition pins on tracks | every M4, M5 and M6 pin | floorplan check passes on both rows | same, `scripts/check_floorplan.tcl` |
-| `fcu_top` global route | no overflow | 34 edges after 12 congestion iterations, 12 of them one net on the zero-capacity row at the spine edge of `u_port_2` (open; the route admits 40) | `fcu_top_scan_tree_eco` |
-| `fcu_top` setup and hold, global route estimate | met | setup +41.0 ps (func, SS, repaired with a 40 ps margin); hold +10.0 ps (func, FF) | same |
-| `fcu_top` core_clk tree, global route estimate | 600 ps, skew 100 ps flat | partition pins 358.2 to 371.2 ps; top registers mean 501.9 ps; partition registers 493.0 to 506.0 ps with the view's own latency | same |
-| `fcu_top` cfg_clk insertion | 420 ps | 345.5 to 348.3 ps, global route estimate | same |
-| `fcu_top` detailed route | no marker | 72 router markers after 12 iterations (M6 spacing 28, M6 shorts 20), against 62 in run `fcu_top_clock_mux` (open) | same |
-| `fcu_top` logic checks on a final netlist | pass | rtl, equiv and gatesim pass; four-state reset simulation passes; scan shift through 8 chains of 47,392 registers passes | `fcu_top_clock_mux` probe |
-| `fcu_top` routed timing and electrical, the command's extraction | met | setup -49.9 ps on 132 endpoints (func, SS); hold -11.0 ps (func and shift, FF) and -5.1 ps at `cfg_clk_out` (shift, FF); slew over 320 ps at 282 pins, worst the bus nets into the turn buffers (517 ps); the `scan_mode` net is buffered (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
-| `fcu_top` clock slew, the command's clocks check | 60 ps at the register pins | 65.6 ps at TT at 5 of 4,540 pins in bank 2; 11 of 13 items pass (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
-| `fcu_top` IR drop at the bump points | 2% | 6.08% on VDD, worst at the bus turn buffers in the east column, whose M6 and M7 straps the supply stage takes off (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
-| `fcu_top` LVS | pass | 6 of 7 items pass; 7 shorts at the router's markers (open) | same |
-| `fcu_top` DRC | no marker | 2 markers of M6.AUX.3 (M6 may not bend) at the bus turn (open) | `fcu_top_scan_tree_eco`, route database, `signoff --only` |
-| `fcu_top` whole sign-off | SIGNOFF PASS | not yet run | |
+| `fcu_top` global route | no overflow | 34 edges after 12 congestion iterations, most on M6 (open; the route admits 40) | `fcu_top_turn_hold` |
+| `fcu_top` setup and hold, global route estimate | met | setup +40.4 ps (func, SS, repaired with a 40 ps margin); hold +10.0 ps (func, FF); 8,817 hold buffers | same |
+| `fcu_top` core_clk tree, global route estimate | 600 ps, skew 100 ps flat | partition pins 358.3 to 371.3 ps; top registers mean 501.3 ps; partition registers 493.1 to 506.1 ps with the view's own latency | same |
+| `fcu_top` cfg_clk insertion | 420 ps | 345.6 to 348.5 ps, global route estimate | same |
+| `fcu_top` detailed route | no marker | 51 router markers after 12 iterations (M6 spacing 32, M6 shorts 12), against 72 in run `fcu_top_scan_tree_eco` (open) | same |
+| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF FAIL; the failing groups are listed in the rows below | `fcu_top_turn_hold`, `make signoff`, commit 15f99b1, with its own checks run by their targets on the same build |
+| `fcu_top` logic checks | pass | rtl, equiv, gatesim, bench, coverage, crossings and structure pass | same |
+| `fcu_top` setup, the command's extraction | met | met in both modes at SS, TT and FF, after 65 threshold voltage swaps in the ECO | same |
+| `fcu_top` hold, the command's extraction | met | -2.0 ps at FF on 1 endpoint (func and shift); `cfg_clk_out` -5.7 ps (shift, FF) (open) | same |
+| `fcu_top` slew | 320 ps | 51 pins over at SS, worst 483.5 ps at `place5671/A`; the bus turn inputs have left the list (517 ps before) (open) | same |
+| `fcu_top` IR drop at the bump points | 2% | 3.10% on VDD and 2.39% on VSS, worst at the SRAMs `u_local_state` and `u_merge` (6.08% at the bus turn before) (open) | same |
+| `fcu_top` routing and LVS | no marker, pass | 51 routing misses at the router's markers; LVS 6 of 7 items, 10 shorts at those markers (open) | same |
+| `fcu_top` DRC | no marker | 1 marker of M6.AUX.3 (M6 may not bend) at (211.12, 163.91) um, on the zero-capacity gcell row at the spine edge of `u_port_2`; 195 of 975 windows (open) | same |
+| `fcu_top` clock trees, the command's clocks check | 60 ps of clock slew at the register pins | 11 of 13 items; clock slew 65.8 ps at TT at 4 of 4,540 register clock pins in bank 2 (open) | same |
+| flat timing of the hierarchy | met in both modes at SS and FF | func SS setup: core_clk -65.8 ps on 131 endpoints, scan inputs into the first lane scan flops -54.0 ps; func FF hold -12.3 ps on 6; shift SS -26.5 ps on 8 reset paths; shift FF hold -54.4 ps on 164 lane Gray pointer paths inside the partitions (open) | same |
+| Gray report, flat at SS | 64 buses, 600 ps, spread 200 ps | 64 buses pass; worst bit 267.9 ps, widest spread 38.5 ps | same, `runs/fcu_top_turn_hold_gray_report.rst` |
+| clock report, flat | core 600 ps, skew 100 ps; lanes 350 ps, skew 80 ps; cfg_clk 420 ps | the report stops: no rising edge of core_clk at a lane synchronizer register on the net of the partition's core_clk pin (open) | same |
+| scan shift, four-state reset simulation | pass | scan shift passes through every chain of both levels (47,392 registers at the top); reset simulation passes on both final netlists | same |
+| summed IR drop | 2.5% | 3.461% (partition 0.360%, top 3.101%) (open) | same |
 | cell bus cycles, partition | exactly 2 | 2 | partition testbench |
 | cell bus cycles, top | exactly 16 | 16 | top testbench |
 | sweep cycles | 256 or less | 256 | top testbench `sweep` |
 | depth report to readable flag | 4 cycles or less | 4 | top testbench `depth` |
 | line and branch coverage | 90% | partition 100% and 100% | `fcu_port_input_hold` |
 | mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 | same |
-| SLVT share, each level | 35% or less | 0%: the flow uses LVT and RVT only | `VT` setting |
-| flat timing, clock and Gray reports, summed IR drop | met | not yet run on the release build | |
+| SLVT share, each level | 35% or less | 0% at both levels (0 of 40,497 cells at the top): the flow uses LVT and RVT only | `fcu_top_turn_hold`, `make signoff` |
 
 The top's own logic is larger than planned (26,890 cells synthesized
 against 17,000), mostly the 16 crossbar skid buffers, the eight stage-2
 arbiters with their write registers, and the read-ahead and result
 registers of the sweep and merge. Its hold repair added 8,990 buffers in
 the release build of run `fcu_top_clock_mux`, 4,947 of them in mode
-`shift`, and 8,626 up to the global route in run `fcu_top_scan_tree_eco`.
+`shift`, 8,626 up to the global route in run `fcu_top_scan_tree_eco`, and
+8,817 in run `fcu_top_turn_hold`.
 
 ## Test command
 
@@ -101,7 +116,8 @@ the floorplan check. It takes about 15 minutes on 15 cores.
 ## Sign-off
 
 `make signoff` (`scripts/signoff_all.sh`) rebuilds both levels to GDS from
-the committed files, runs `signoff` on `fcu_port` and then on `fcu_top`, and
+the committed files, runs `signoff` on `fcu_port` while the top is built and
+on `fcu_top` beside it, and
 then the project's own checks: scan shift through every chain of both
 levels, the four-state reset simulation on the final netlists, flat timing
 of the hierarchy in both modes at SS and FF, the Gray bus and clock reports,
