@@ -325,8 +325,9 @@ What the figures point to:
   rest.
 * Flat timing finds what the partition's views hide: setup on core_clk
   (-65.8 ps) and the scan inputs into the lane clocks, and in mode shift
-  the lane Gray pointer paths inside the partitions, which mode shift
-  clocks from one test clock through two trees.
+  the lane Gray pointer paths inside the partitions, whose two ends
+  mode shift clocks from test_clk through the core and the lane trees;
+  these paths were not traced further.
 * `make signoff` runs its own checks one after another after both
   command runs (over 40 minutes, 23 of them the top's scan shift); they
   can run beside the command's runs.
