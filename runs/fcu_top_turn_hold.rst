@@ -331,3 +331,11 @@ What the figures point to:
 * `make signoff` runs its own checks one after another after both
   command runs (over 40 minutes, 23 of them the top's scan shift); they
   can run beside the command's runs.
+
+Weaknesses found and not mended:
+
+* The ECO's comparison of untouched wires reads each wire's length as an
+  object pointer from Tcl, so a wire laid again at the same length counts
+  as moved; a lost wire is caught by its own check.
+* The partition's layout does not repeat between two checkout paths
+  (section 8).
