@@ -55,7 +55,7 @@ endef
 
 .PHONY: FORCE port-synth port-floorplan port-taps port-pdn port-pins port-swap port-gpl port-place \
         port-scan port-cts port-shift port-grt port-route port-eco port-final port-gds port-timing port-final-timing \
-        port-views port-check port-early port-image port-grt-image port-route-image port-ci \
+        port-views port-check port-check-bad port-early port-image port-grt-image port-route-image port-ci \
         port-scan-shift port-scan-shift-bad port-signoff port-clean
 
 port-synth:     $(PORT)/1_synth.v
@@ -183,6 +183,14 @@ $(PORT)/views/fcu_port.lef: $(PORT)/views/fcu_port_slow.lib
 port-check: $(PORT)/$(PORT_CI_DB)
 	$(PORT_ENV) CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
+# The rules fail on a placed database edited to break them
+port-check-bad: $(PORT)/$(PORT_CI_DB)
+	@mkdir -p build/check
+	! $(PORT_ENV) CHECK_DB=$< CHECK_EDIT=tests/cases/check_floorplan_bad.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl | tee build/check/port_bad.log
+	grep -q "pins lie too near a supply strap, first: {cell_in\[1\] 0.051 um" build/check/port_bad.log
+	grep -q "pins break the pin plan" build/check/port_bad.log
+
 port-early: $(PORT)/$(PORT_CI_DB)
 	signoff run signoff/fcu_port.toml --early $<
 
@@ -198,7 +206,7 @@ port-route-image: $(PORT)/6_final.odb
 	$(PORT_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DB=6_final.odb IMAGE_VIEW=routing \
 	    IMAGE_FILE=runs/fcu_port_route.png $(OPENROAD) flow/fcu_port/image.tcl
 
-port-ci: $(PORT)/reports/$(basename $(PORT_CI_DB))_func.summary port-early port-check
+port-ci: $(PORT)/reports/$(basename $(PORT_CI_DB))_func.summary port-early port-check port-check-bad
 
 # Scan shift through every chain of the final netlist, and once through a
 # netlist with a broken chain, which must fail

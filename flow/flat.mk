@@ -21,12 +21,22 @@ define flat_run
 	    $(FLAT_STA) scripts/$(1).tcl 2>&1 | tee $(FLAT)/logs/$(1)_$(2)_$(3).log
 endef
 
-.PHONY: flat-timing gray-report clock-report flat-checks-bad
+.PHONY: flat-timing flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast gray-report clock-report flat-checks-bad
 
+# All four sessions run, and the target fails after them if any failed
 flat-timing:
+	$(MAKE) -k flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
+
+flat-timing-func-slow:
 	$(call flat_run,flat_timing,func,slow)
+
+flat-timing-func-fast:
 	$(call flat_run,flat_timing,func,fast)
+
+flat-timing-shift-slow:
 	$(call flat_run,flat_timing,shift,slow)
+
+flat-timing-shift-fast:
 	$(call flat_run,flat_timing,shift,fast)
 
 # The per-bus table is a hand-off item, written to be committed with the

@@ -312,6 +312,59 @@ if {[llength $wrong]} {
     fail "[llength $wrong] pins break the pin plan, first: [lrange $wrong 0 4]"
 }
 
+# Every signal pin keeps its layer's spacing to each supply strap on that
+# layer, the spacing that the wider of the two shapes asks for over their
+# common run. The top's router flags a pin that does not, since its wire
+# into the pin lies on the pin.
+set straps {}
+foreach name $supply_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] ne "NULL"} {
+                lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set crowded {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} continue
+            foreach strap $straps {
+                lassign $strap on_layer x1 y1 x2 y2
+                if {$on_layer ne $layer} continue
+                set run_x [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+                set run_y [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+                set gap_x [expr {max($x1 - [$box xMax], [$box xMin] - $x2)}]
+                set gap_y [expr {max($y1 - [$box yMax], [$box yMin] - $y2)}]
+                if {$run_x > 0 && $gap_y >= 0} {
+                    set width [expr {max($y2 - $y1, [$box yMax] - [$box yMin])}]
+                    set gap $gap_y
+                    set run $run_x
+                } elseif {$run_y > 0 && $gap_x >= 0} {
+                    set width [expr {max($x2 - $x1, [$box xMax] - [$box xMin])}]
+                    set gap $gap_x
+                    set run $run_y
+                } else {
+                    continue
+                }
+                set need [$layer getSpacing $width $run]
+                if {$gap < $need} {
+                    lappend crowded "[$bterm getName] [um $gap] um from a strap on [$layer getName] (at least [um $need])"
+                }
+            }
+        }
+    }
+}
+if {[llength $crowded]} {
+    fail "[llength $crowded] pins lie too near a supply strap, first: [lrange $crowded 0 2]"
+}
+
 # ============================================================================
 # Routing layers and supply
 # ============================================================================

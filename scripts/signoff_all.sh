@@ -49,38 +49,53 @@ step_finish() {
 }
 
 # Layouts, and the command on the partition while the top is built on its
-# views, then on the top beside it. A failed partition stops neither: the
-# top's build then fails on its own, and both are listed.
+# views, then on the top beside the own checks that read only the layouts.
 # A level whose build failed is not judged, so that no older database of
-# it is.
+# it is, and the checks that read its layout are listed as not run, since
+# make would otherwise build it again.
+declare -a background=()
+port_built=0
+top_built=0
 if step build_port make port-gds port-views PORT_VIEW_DB=6_final.odb; then
+    port_built=1
     step_start signoff_fcu_port make signoff-port
+    step_start scan_shift_fcu_port make port-scan-shift
+    background+=(signoff_fcu_port scan_shift_fcu_port)
 fi
-if step build_top make top-gds; then
+if [ "$port_built" -eq 1 ] && step build_top make top-gds; then
+    top_built=1
     step_start signoff_fcu_top make signoff-top
+    step_start scan_shift_fcu_top make top-scan-shift
+    background+=(signoff_fcu_top scan_shift_fcu_top)
+    step reset_sim_final make reset-sim-final
+    step slvt_share make slvt-share-final
+    step top_sources make top-sources
 fi
-for level in fcu_port fcu_top; do
-    if [ -n "${step_pid[signoff_$level]:-}" ]; then
-        step_finish "signoff_$level"
-    else
-        failed=$((failed + 1))
-        echo "FAIL  signoff_$level  (not run: its build failed)"
-    fi
+for name in "${background[@]}"; do
+    step_finish "$name"
 done
 
-# Own checks
-step scan_shift_fcu_port make port-scan-shift
-step scan_shift_fcu_top make top-scan-shift
-step reset_sim_final make reset-sim-final
-step flat_timing make flat-timing
-step gray_report make gray-report
-step clock_report make clock-report
-step slvt_share make slvt-share-final
-step ir_sum make ir-sum
-step top_sources make top-sources
-
-# Hand-off views
-step handoff make handoff
+# The checks that read the command's extraction and reports, and the
+# hand-off views
+not_run() {
+    for name in "$@"; do
+        failed=$((failed + 1))
+        echo "FAIL  $name  (not run: a level's build failed)"
+    done
+}
+if [ "$port_built" -eq 0 ]; then
+    not_run signoff_fcu_port scan_shift_fcu_port build_top
+fi
+if [ "$top_built" -eq 0 ]; then
+    not_run signoff_fcu_top scan_shift_fcu_top reset_sim_final slvt_share top_sources
+    not_run flat_timing gray_report clock_report ir_sum handoff
+else
+    step flat_timing make flat-timing
+    step gray_report make gray-report
+    step clock_report make clock-report
+    step ir_sum make ir-sum
+    step handoff make handoff
+fi
 
 echo "$passed passed, $failed failed"
 grep -h "^SIGNOFF" build/signoff_all/signoff_fcu_*.log 2>/dev/null

@@ -45,10 +45,13 @@ def main():
         known[name] = (digest, mtime)
 
     os.makedirs(os.path.dirname(STAMPS), exist_ok=True)
-    with open(STAMPS + ".new", "w") as handle:
+    # A file of its own for each process, since make runs side by side
+    # during make signoff
+    scratch = f"{STAMPS}.{os.getpid()}.new"
+    with open(scratch, "w") as handle:
         for path in sorted(known):
             handle.write(f"{path}\t{known[path][0]}\t{known[path][1]}\n")
-    os.replace(STAMPS + ".new", STAMPS)
+    os.replace(scratch, STAMPS)
     if restored:
         print(f"stamp_sync: {restored} unchanged sources keep their recorded dates", file=sys.stderr)
 

@@ -30,19 +30,26 @@ proc ports_matching {patterns} {
 # Cell bus, west and east
 # ============================================================================
 
-# Free track positions on a layer, every step-th track, clear of the supply
-# straps on that layer by one pitch.
+# Free track positions on a layer, every step-th track, whose pin keeps the
+# layer's spacing to every supply strap on that layer. The spacing is the
+# one that the strap's width asks for (72 nm on M6 beside a 288 nm strap),
+# not the track pitch: pins one track pitch from a strap lay 51 and 69 nm
+# from it, and each was a router marker at the top (run record
+# fcu_top_turn_hold, section 4).
 proc free_tracks {layer_name step} {
-    global block tech die
+    global block tech die cell_pin_length
     set layer [$tech findLayer $layer_name]
     set grid  [$block findTrackGrid $layer]
     set pitch [lindex [$grid getGridPatternY 0] 2]
+    set half  [expr {[$layer getWidth] / 2}]
+    set run   [ord::microns_to_dbu $cell_pin_length]
     set straps {}
     foreach net_name {VDD VSS} {
         foreach swire [[$block findNet $net_name] getSWires] {
             foreach box [$swire getWires] {
                 if {[$box getTechLayer] eq $layer} {
-                    lappend straps [list [expr {[$box yMin] - $pitch}] [expr {[$box yMax] + $pitch}]]
+                    set keep [expr {[$layer getSpacing [expr {[$box yMax] - [$box yMin]}] $run] + $half}]
+                    lappend straps [list [expr {[$box yMin] - $keep}] [expr {[$box yMax] + $keep}]]
                 }
             }
         }
@@ -53,7 +60,7 @@ proc free_tracks {layer_name step} {
         if {$index % $step == 0 && $y > [$die yMin] + $pitch && $y < [$die yMax] - $pitch} {
             set clear 1
             foreach strap $straps {
-                if {$y >= [lindex $strap 0] && $y <= [lindex $strap 1]} {
+                if {$y > [lindex $strap 0] && $y < [lindex $strap 1]} {
                     set clear 0
                     break
                 }

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Applied in memory to a placed database by CHECK_EDIT. The floorplan check
-# must fail on the moved pin, the plain flop, the cell in the keep-out ring
-# and the supply strap on M7.
+# must fail on the moved pin, the pin beside a supply strap, the plain flop,
+# the cell in the keep-out ring and the supply strap on M7.
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -26,3 +26,18 @@ $flop setPlacementStatus PLACED
 # Supply strap on M7
 set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $strap [$tech findLayer M7] 0 4000 8000 4400 STRIPE
+
+# cell_in[1] moved to 51 nm above an M6 supply strap, on the west edge
+set pin [lindex [[$block findBTerm {cell_in[1]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$tech findLayer M6]
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach strap [$swire getWires] {
+        if {![$strap isVia] && [$strap getTechLayer] eq $layer} {
+            set y [expr {[$strap yMax] + 51}]
+            break
+        }
+    }
+}
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 0 $y 240 [expr {$y + 32}]
