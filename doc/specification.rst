@@ -196,7 +196,11 @@ with the cell pins on M4 and M6 at mid height. The spine band holds the queues,
 the broadcast holders and the configuration registers. Only registered
 `core_clk` signals cross the bus band, on vertical layers.
 
-Partitions route M1 to M6 and bring their supply out as M6 straps.
+Partitions route M1 to M6 and bring their supply out as M6 straps. A cell
+pin keeps at least 72 nm from the nearest strap on its layer, the spacing
+that the 288 nm strap asks for. Pins one track pitch from a strap (51 and
+69 nm) passed in the partition but left 29 router markers at the top, since
+the top's wire into a pin lies on the pin.
 
 7 Sizes and margins
 ===================

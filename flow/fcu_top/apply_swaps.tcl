@@ -2,11 +2,11 @@
 # apply_swaps.tcl  fcu_top threshold voltage swaps on a routed database
 # ----------------------------------------------------------------------------
 
-# Applies the swaps that eco.tcl listed, one instance and its new master a
-# line, to the ECO's input database, in a session that loads no global
-# route, so that every wire stays. A swap that changes a cell's layout
-# (its name without the flavor suffix), an unknown instance or master, or
-# a wire lost in the session fails the stage.
+# Applies the swaps that eco.tcl listed, a Tcl list of one instance and its
+# new master a line, to the ECO's input database, in a session that loads
+# no global route, so that every wire stays. A swap that changes a cell's
+# layout (its name without the flavor suffix), an unknown instance or
+# master, or a wire lost in the session fails the stage.
 
 source flow/common/checks.tcl
 
@@ -33,7 +33,7 @@ set file [open $::env(SWAP_LIST)]
 set swaps 0
 foreach line [split [read $file] "\n"] {
     if {[string trim $line] eq ""} continue
-    if {[llength $line] != 2} {
+    if {[catch {llength $line} count] || $count != 2} {
         stage_fail "swap list: unparsed line '$line'"
         continue
     }

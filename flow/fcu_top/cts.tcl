@@ -267,10 +267,36 @@ estimate_parasitics -placement
 # SRAMs on the register tree
 # ============================================================================
 
+# Each SRAM clock pin gets a leaf buffer of its own, beside the leaf of the
+# nearest register and on the same net. The pin alone is 25 fF. Hung on a
+# register leaf in run fcu_top_turn_hold, it made up 25 of the 40 fF on
+# that BUFx8: the four bank 2 write data registers there read 65.8 ps of
+# clock slew at TT against the 60 ps limit, and the SRAM's routed clock
+# came out 6.4 ps later than the global route's estimate. Beside the leaf
+# the SRAMs stand at 537 to 558 ps at SS on the placement estimate, against
+# a mean of 539 ps for the top's registers. A buffer after the leaf put
+# them 43 ps behind the registers around them.
+set sram_clock_cell BUFx12_ASAP7_75t_$clock_vt
 foreach pin $sram_pins {
-    set net [nearest_leaf_net $pin core_clk]
-    $pin connect $net
-    puts "[[$pin getInst] getName]/clk on [$net getName]"
+    set leaf_buffer [driver_inst [[nearest_leaf_net $pin core_clk] getName]]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        stage_fail "[[$pin getInst] getName]/clk: the nearest leaf is driven by [$leaf_buffer getName]"
+        continue
+    }
+    $pin connect [[$leaf_buffer findITerm A] getNet]
+}
+estimate_parasitics -placement
+
+foreach pin $sram_pins {
+    set branch_net [$pin getNet]
+    lassign [$pin getAvgXY] found x y
+    if {$branch_net eq "NULL" || !$found} {
+        stage_fail "[[$pin getInst] getName]/clk has no net or no pin shape"
+        continue
+    }
+    insert_buffer -net [$branch_net getName] -load_pins [sta_pin $pin] -buffer_cell $sram_clock_cell \
+        -buffer_name clksram -location [point [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "[[$pin getInst] getName]/clk on [[$pin getNet] getName], from [$branch_net getName]"
 }
 estimate_parasitics -placement
 

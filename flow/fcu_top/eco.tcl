@@ -6,6 +6,7 @@ source flow/fcu_top/views.tcl
 source flow/fcu_top/clocks.tcl
 source flow/fcu_top/report.tcl
 source flow/fcu_top/scan_mode.tcl
+source flow/fcu_top/vt_swaps.tcl
 
 # ECO_MODE names the SDC and FCU_CORNERS the corners of the session, as in
 # the hold stages: the divided clock cfg_clk needs one corner a session for
@@ -20,6 +21,15 @@ read_top_views
 read_db $build/$input
 set ::clock_tree_built 1
 
+# The extraction runs in a session of its own (extract.tcl). With it in
+# this session, the partition's detailed router laid every net again.
+# It is read ahead of the SDC, as sign-off reads it, since the port delays
+# take their reference register from the clock arrivals at the time the
+# SDC is read. Read after the SDC, on the route of run fcu_top_turn_hold,
+# cfg_clk_out read -29.7 ps of hold in mode shift (-33.0 ps with the fast
+# corner alone), against -5.7 ps at sign-off, and -3.1 ps read first.
+read_spef $build/[file rootname $input].spef
+
 # The SDC is read as sign-off reads it, with scan_en held in mode func, so
 # that the database is edited only for what sign-off would see.
 if {$mode eq "shift"} {
@@ -30,10 +40,6 @@ if {$mode eq "shift"} {
 tree_parasitics
 kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# The extraction runs in a session of its own (extract.tcl). With it in
-# this session, the partition's detailed router laid every net again.
-read_spef $build/[file rootname $input].spef
 
 # With both corners loaded, cfg_clk carries the slow corner's latency up to
 # its divider into the fast corner, so its hold is left to the sessions
@@ -75,10 +81,6 @@ foreach net [$block getNets] {
 # Misses on extracted wires
 # ============================================================================
 
-proc slack_ps {check} {
-    return [expr {1e12 * [sta::worst_slack_cmd $check]}]
-}
-
 set setup_worst   [slack_ps max]
 set setup_failing [sta::endpoint_violation_count max]
 # Counted here, on the extracted wires: once the incremental global route
@@ -112,6 +114,47 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && !$slew_misses && !$cap_misses && !$
     file copy -force $build/[file rootname $input].spef $build/$step.spef
     exit
 }
+
+# ============================================================================
+# Threshold voltage swaps for hold and slew
+# ============================================================================
+
+# A swap keeps the cell's layout and every wire, so these are timed on the
+# extracted wires before the incremental global route starts. Slew comes
+# first, since a faster driver can cost hold. A cell on a hold path is
+# swapped only with 10 ps of setup slack through it left, and a driver
+# only with 10 ps of hold slack.
+set swap_setup_guard 10.0
+set swap_hold_guard  10.0
+set hold_swap_limit  200
+set slew_swaps 0
+set hold_swaps 0
+if {$slew_misses} {
+    free_scan_mode
+    set slew_swaps [slew_vt_swaps $swap_hold_guard $report]
+    hold_scan_mode $mode
+}
+
+# In mode shift cfg_clk_out is test_clk through the delay buffers ahead of
+# the cfg_clk multiplexer's test input (hold.tcl), which carry test_clk in
+# that mode alone, so they may be swapped for its hold. Clock cells are
+# otherwise left alone. Such a swap also moves the cfg_clk registers, and
+# is undone when their tester inputs then miss hold, as every one did on
+# the route of run fcu_top_turn_hold (10 to 22 endpoints each).
+set clock_cells {}
+if {$mode eq "shift"} {
+    set clock_cells {cfg_test_delay*}
+}
+if {[slack_ps min] < 0} {
+    set hold_swaps [hold_vt_swaps $swap_setup_guard $hold_swap_limit $clock_cells $report]
+}
+free_scan_mode
+set slew_left [sta::max_slew_violation_count]
+hold_scan_mode $mode
+set line [format "threshold voltage swaps: %d for slew, %d for hold; then hold %.1f ps, %d slew violations" \
+              $slew_swaps $hold_swaps [slack_ps min] $slew_left]
+puts $line
+puts $report $line
 
 # ============================================================================
 # Edits
@@ -292,13 +335,15 @@ if {!$wire_edits} {
     if {$new_cells || $resized_cells} {
         stage_fail "$new_cells new and $resized_cells resized cells without wire edits"
     }
+    # One Tcl list a line, so that the escaped brackets of a name such as
+    # u_reg_file.mem_wdata_lo_q\[25\]$_SDFFE_PN0P_ reach apply_swaps.tcl.
     set swap_file $build/reports/${step}_swaps.txt
     set file [open $swap_file w]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
         if {[dict get $before_masters $name] ne $master} {
-            puts $file "$name $master"
+            puts $file [list $name $master]
         }
     }
     close $file

@@ -165,8 +165,24 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 est::set_parasitics_src placement
 partition_hold_derate 1
+sram_hold_margin 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+sram_hold_margin 0
 partition_hold_derate 0
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -allow_congestion
+
+# The electrical repair is run once more on the route, after the hold
+# repair, with the same margins. In run fcu_top_turn_hold the command's
+# extraction read 51 pins over the 320 ps limit on 12 nets (up to 483.5
+# ps). At the end of this stage the estimate read those nets at 269 to 479
+# ps, over the 224 ps that the margin allows, and 7 of them carried a
+# buffer of the hold repair, which judges slew on placement estimates.
+estimate_parasitics -global_routing
+free_scan_mode
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+hold_scan_mode func
+global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion
 
@@ -186,6 +202,7 @@ global_connect
 # ============================================================================
 
 estimate_parasitics -global_routing
+puts "slew violations on the route: [sta::max_slew_violation_count]"
 report_stage $build/reports/5_1_grt.rpt
 report_tree_latencies $build/reports/5_1_grt_clocks.rpt
 stage_verdict grt

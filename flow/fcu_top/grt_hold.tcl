@@ -33,6 +33,12 @@ estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
 
+# Slew misses that the hold buffers of the session before left on the
+# route are repaired first, with the margins of grt.tcl.
+set slew_margin 30
+set cap_margin  20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 global_route -start_incremental
 est::set_parasitics_src placement
 
@@ -40,7 +46,9 @@ est::set_parasitics_src placement
 # again, and the last session loads the slow corner alone.
 set hold_margin 10
 partition_hold_derate 1
+sram_hold_margin 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+sram_hold_margin 0
 partition_hold_derate 0
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion \
@@ -53,6 +61,7 @@ estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1
+puts "slew violations on the route: [sta::max_slew_violation_count]"
 global_connect
 stage_verdict grt_hold_$mode
 write_db $build/$output

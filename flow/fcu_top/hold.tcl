@@ -37,7 +37,11 @@ estimate_parasitics -placement
 # about 300 ps ahead of the core_clk registers, and cfg_clk_out, which the
 # tester samples like any output, ahead of the registers' mean. Buffers
 # ahead of the test input of the cfg_clk multiplexer bring the two trees
-# level, in steps of about 40 ps, before hold is repaired.
+# level, in steps of about 40 ps, before hold is repaired. The step count
+# is rounded, not truncated: in run fcu_top_turn_hold the last 31.6 ps of
+# the gap stayed open, and cfg_clk_out missed hold at FF by 5.7 ps at
+# sign-off. The hold repair mends the tester inputs into the cfg_clk
+# registers that a late step moves.
 proc tree_sinks {net} {
     set sinks {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -76,7 +80,7 @@ if {$mode eq "shift"} {
         set core_mean [mean_arrival $core_pins]
         puts [format "round %d: cfg_clk registers %.1f ps, core_clk registers %.1f ps (%d and %d)" \
                   $round $cfg_mean $core_mean [llength $cfg_pins] [llength $core_pins]]
-        set steps [expr {int(($core_mean - $cfg_mean) / 40.0)}]
+        set steps [expr {int(round(($core_mean - $cfg_mean) / 40.0))}]
         if {$steps < 1} break
         for {set step 0} {$step < $steps} {incr step} {
             set test_input [get_pins -of_objects $mux_cell -filter "lib_pin_name == B1"]

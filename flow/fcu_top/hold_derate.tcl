@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# hold_derate.tcl  extra hold margin on the paths that the partitions launch
+# hold_derate.tcl  extra hold margin for the partition and SRAM paths
 # ----------------------------------------------------------------------------
 
 # In run fcu_top_scan_tree_eco hold read +10.0 ps at FF on the global
@@ -24,4 +24,36 @@ proc partition_hold_derate {on} {
         return
     }
     set_timing_derate -early -cell_delay $derate $partitions
+}
+
+# In run fcu_top_turn_hold hold read +10.5 ps at FF on the global route's
+# estimate from u_reg_file.mem_wdata_lo_q[25] to wd_in[25] of the bank 2
+# SRAM, and -2.0 ps on the command's extraction. The SRAM's clock branch
+# came out 6.4 ps later than estimated, on a spine clock net laid on M2 and
+# M3, and the data path 4.6 ps faster. Over all 492 SRAM input pins the
+# extraction read hold up to 17.1 ps below the estimate (median 1.4 ps,
+# 99th percentile 10.7 ps), the worst at bank 2. While hold is repaired,
+# the SRAMs' clock pins therefore carry a hold uncertainty of 16 ps, 8 ps
+# over the 8 ps that both modes' constraints give every clock, so that the
+# paths into the SRAMs keep 18 ps in hand. A pin's uncertainty replaces its
+# clock's, and is removed again after the repair.
+set sram_hold_uncertainty 16
+
+proc sram_hold_margin {on} {
+    global sram_hold_uncertainty bank_master state_master
+    set pins {}
+    foreach master [list $bank_master $state_master] {
+        foreach inst [macro_instances $master] {
+            lappend pins [get_pins "[$inst getName]/clk"]
+        }
+    }
+    if {[llength $pins] != 10} {
+        stage_fail "SRAM hold margin: [llength $pins] SRAM clock pins, 10 expected"
+        return
+    }
+    if {$on} {
+        set_clock_uncertainty -hold $sram_hold_uncertainty $pins
+    } else {
+        unset_clock_uncertainty -hold $pins
+    }
 }

@@ -23,13 +23,16 @@ set_voltage_domain -power VDD -ground VSS
 # Rails on M1 and M2 and the spine straps on M5 and M6 as in the partition,
 # then upright M7 straps and the M8 and M9 mesh. The M9 straps are the top's
 # supply pins.
+# M8 runs at half the M9 pitch. At 15 um the SRAM row's current ran up to
+# 7.5 um along M7 to the next M8 strap, and the static drop reached 3.1%
+# there. No signal is routed above M7, so the extra straps take no tracks.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7  -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 15.0 -offset 3.75 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 7.5  -offset 3.75 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 15.0 -offset 3.75 -extend_to_boundary
 
 # The cut pitches keep pdngen's via arrays inside the deck's V6 and V8
@@ -56,11 +59,20 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # The SRAM supply pins are M4 rails across the macro. Dense M5 straps over
 # each macro pick them up, since the row draws most of the top's own power.
+# M7 straps every 2.16 um over the macro take it on to M8 in place of the
+# core's 10.8 um straps, which pdngen removes over the macro and its halo.
+# They lie inside the macro outline, clear of the pin channels. At 0.288 um
+# they leave more than half of the M7 tracks over each SRAM to signals (the
+# routed spine used at most 22% there), and the drop is the same as with
+# 0.544 um straps, since the worst point then lies in the west margin.
 define_pdn_grid -name srams -macro -cells [list $bank_master $state_master] \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
+add_pdn_stripe -grid srams -layer M7 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}
 
 pdngen
 

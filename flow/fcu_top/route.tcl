@@ -25,12 +25,11 @@ set worst_allowed    -20.0
 # The full route is admitted with up to 40 overflowed edges. In run
 # fcu_top_scan_tree_eco it left 34 after 12 congestion iterations, where
 # the run before had 0 from a placement that differs by one buffer: 12 of
-# them are one net along the gcell row at the spine edge of u_port_2 (y
-# 162.45 um, x 210.9 to 217.7 um), whose edges the partition's obstruction
-# leaves at zero capacity, and the rest are single edges over by one in
-# the middle of the spine. The route of run fcu_top_clock_mux took 62
-# markers from a global route without overflow, so the router's markers,
-# not these edges, decide the route.
+# them are one net along a gcell row 5.4 um inside u_port_2 (y 162.45 um,
+# x 210.9 to 217.7 um), whose edges the partition's obstruction leaves at
+# zero capacity, and the rest are single edges over by one in the middle
+# of the spine. The route of run fcu_top_clock_mux took 62 markers from a
+# global route without overflow, so the router's markers decide the route.
 set overflow_allowed 40
 
 # The reroutes of the repairs may leave one net across an edge that has no
@@ -78,7 +77,7 @@ foreach {row wns} $rows {
 stage_verdict route_entry
 
 # ============================================================================
-# Detailed route
+# Route database
 # ============================================================================
 
 read_top_views
@@ -87,6 +86,59 @@ set ::clock_tree_built 1
 read_flow_sdc
 tree_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ============================================================================
+# Guides inside macros
+# ============================================================================
+
+# Both macro abstracts obstruct their lower layers over the whole outline
+# (the partition M1 to M6, the SRAMs M1 to M4), but the global router still
+# crosses such zero-capacity edges when the spine beside them is full. In run
+# fcu_top_turn_hold net net5382 was guided along M6 at y 162.45 um, 5.4 um
+# inside u_port_2, and the detailed router laid it there as two shorts and
+# an M6 bend. Guides on a blocked layer a gcell or more inside the outline
+# are listed here before the route starts. They are admitted like the
+# overflow above, which they are part of.
+set blocked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach obstruction [$master getObstructions] {
+        if {[$obstruction xMin] <= 0 && [$obstruction yMin] <= 0
+            && [$obstruction xMax] >= [$master getWidth]
+            && [$obstruction yMax] >= [$master getHeight]} {
+            dict lappend blocked [[$obstruction getTechLayer] getName] [list $inst [$inst getBBox]]
+        }
+    }
+}
+
+set inside_guides 0
+foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+        set layer [[$guide getLayer] getName]
+        if {![dict exists $blocked $layer]} continue
+        set box   [$guide getBox]
+        set inset [expr {min([$box dx], [$box dy])}]
+        foreach entry [dict get $blocked $layer] {
+            lassign $entry inst outline
+            if {[$box xMin] >= [$outline xMin] + $inset && [$box xMax] <= [$outline xMax] - $inset
+                && [$box yMin] >= [$outline yMin] + $inset && [$box yMax] <= [$outline yMax] - $inset} {
+                incr inside_guides
+                if {$inside_guides <= 20} {
+                    puts [format "WARNING: net %s guided on %s inside %s at (%.2f %.2f) (%.2f %.2f)" \
+                        [$net getName] $layer [$inst getName] \
+                        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+                }
+            }
+        }
+    }
+}
+puts "guides inside macro obstructions: $inside_guides"
+
+# ============================================================================
+# Detailed route
+# ============================================================================
 
 # The first route of the top ran 3 iterations with 25,540, 11,356 and
 # 10,352 markers, most on M6 (1,784 Rect Only, 2,173 shorts), and would not

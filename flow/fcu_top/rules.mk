@@ -215,25 +215,36 @@ $(TOP)/%.spef: $(TOP)/%.odb flow/fcu_top/extract.tcl
 TOP_ECO_ENV := FCU_THREADS=$(TOP_ROUTE_THREADS)
 TOP_ECO     := openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/fcu_top/eco.tcl
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco-bad
 top-eco: $(TOP)/5_3_eco.odb
 
-$(TOP)/5_3_eco_func.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
+# The slew report parser and the swap list reader fail on bad input
+top-eco-bad: $(TOP)/5_2_route.odb
+	! tclsh flow/fcu_top/slew_report.tcl tests/cases/slew_report_bad.rpt
+	! SWAP_INPUT=$< SWAP_LIST=tests/cases/swap_list_bad.txt SWAP_OUTPUT=$(TOP)/swap_list_bad.odb \
+	    SWAP_STAGE=swap_list_bad openroad -no_init -exit -threads 1 flow/fcu_top/apply_swaps.tcl
+	test ! -e $(TOP)/swap_list_bad.odb
+
+$(TOP)/5_3_eco_func.odb: $(TOP)/5_2_route.odb $(TOP)/5_2_route.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/vt_swaps.tcl \
+                       flow/fcu_top/slew_report.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=func ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco_func.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco_func.log
 
-$(TOP)/5_3_eco_fast.odb: $(TOP)/5_3_eco_func.odb $(TOP)/5_3_eco_func.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
+$(TOP)/5_3_eco_fast.odb: $(TOP)/5_3_eco_func.odb $(TOP)/5_3_eco_func.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/vt_swaps.tcl \
+                       flow/fcu_top/slew_report.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=func FCU_CORNERS=fast ECO_INPUT=5_3_eco_func.odb ECO_OUTPUT=5_3_eco_fast.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco_fast.log
 
-$(TOP)/5_3_eco_slow.odb: $(TOP)/5_3_eco_fast.odb $(TOP)/5_3_eco_fast.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
+$(TOP)/5_3_eco_slow.odb: $(TOP)/5_3_eco_fast.odb $(TOP)/5_3_eco_fast.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/vt_swaps.tcl \
+                       flow/fcu_top/slew_report.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=func FCU_CORNERS=slow ECO_INPUT=5_3_eco_fast.odb ECO_OUTPUT=5_3_eco_slow.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco_slow.log
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco_slow.odb $(TOP)/5_3_eco_slow.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco_slow.odb $(TOP)/5_3_eco_slow.spef flow/fcu_top/eco.tcl flow/fcu_top/apply_swaps.tcl flow/fcu_top/vt_swaps.tcl \
+                       flow/fcu_top/slew_report.tcl flow/fcu_top/scan_mode.tcl $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=shift ECO_INPUT=5_3_eco_slow.odb ECO_OUTPUT=5_3_eco.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco.log
