@@ -63,3 +63,6 @@ flat-checks-bad:
 	$(FLAT_ENV) FLAT_EDIT=tests/cases/clock_late_leaf.tcl FLAT_REPORTS=$(FLAT)/bad/clock \
 	    $(FLAT_STA) scripts/clock_report.tcl > $(FLAT)/bad/clock.log 2>&1; test $$? -eq 1
 	grep -q "^rx_lane_clk_13 .*FAIL" $(FLAT)/bad/clock.log
+	$(FLAT_ENV) FLAT_EDIT=tests/cases/clock_cut_leaf.tcl FLAT_REPORTS=$(FLAT)/bad/clock_cut \
+	    $(FLAT_STA) scripts/clock_report.tcl > $(FLAT)/bad/clock_cut.log 2>&1; test $$? -eq 1
+	grep -q "^clock_report: FAIL [0-9]* register clock pins reached by no clock" $(FLAT)/bad/clock_cut.log

@@ -19,26 +19,37 @@ set targets {
     rx_lane_clk_*   {350 80}
 }
 
-# rise_arrival PIN CLOCK: latest arrival at PIN of the clock's rising edge,
-# in ps from that edge at the source. The pin properties arrival_max_* crash
-# OpenSTA 3.1 in a hierarchical session, so the vertex's paths are read.
-proc rise_arrival {pin clock} {
-    set latest ""
+# rising_arrivals PIN: for each clock whose rising edge reaches PIN, its
+# latest arrival in ps from that edge at the source. The pin properties
+# arrival_max_* crash OpenSTA 3.1 in a hierarchical session, so the vertex's
+# paths are read.
+proc rising_arrivals {pin} {
+    set latest {}
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
         set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> name] || $name ne $clock} {
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> name]} {
             continue
         }
-        if {$latest eq "" || [$path arrival] > $latest} {
-            set latest [$path arrival]
+        set arrival [$path arrival]
+        if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
+            dict set latest $name $arrival
         }
     }
     $paths finish
-    if {$latest eq ""} {
+    set found {}
+    dict for {name arrival} $latest {
+        dict set found $name [sta::time_sta_ui [expr {$arrival - [[sta::find_clock $name] time rise]}]]
+    }
+    return $found
+}
+
+proc rise_arrival {pin clock} {
+    set arrivals [rising_arrivals $pin]
+    if {![dict exists $arrivals $clock]} {
         stop "no rising edge of $clock at [get_full_name $pin]"
     }
-    return [sta::time_sta_ui [expr {$latest - [[sta::find_clock $clock] time rise]}]]
+    return [dict get $arrivals $clock]
 }
 
 # ============================================================================
@@ -115,6 +126,26 @@ if {![llength $generator_pins]} {
     stop "no register found behind the generated clocks"
 }
 
+# Sinks by clock
+# all_registers -clock follows the clock network through arcs that case
+# analysis disables, so in mode func it also gives core_clk every lane
+# register, through the test input of the lane clock multiplexers. Each
+# register is therefore judged under the clocks whose rising edge reaches its
+# clock pin, and one that no clock reaches fails the report.
+set sinks {}
+set unclocked {}
+set register_pins [all_registers -edge_triggered -clock_pins]
+foreach pin $register_pins {
+    set arrivals [rising_arrivals $pin]
+    if {![dict size $arrivals]} {
+        lappend unclocked [get_full_name $pin]
+        continue
+    }
+    dict for {clock latency} $arrivals {
+        dict lappend sinks $clock [list $pin $latency]
+    }
+}
+
 # Insertion is the late arrival of the rising edge at each edge-triggered
 # register's clock pin, from the clock's port, derate included. Skew is the
 # spread of that figure over all of the clock's registers at both levels,
@@ -136,8 +167,7 @@ foreach clock [lsort -dictionary $names] {
             set target $values
         }
     }
-    set pins [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
-    if {![llength $pins]} {
+    if {![dict exists $sinks $clock]} {
         if {[llength $target]} {
             stop "$clock reaches no register"
         }
@@ -146,8 +176,8 @@ foreach clock [lsort -dictionary $names] {
 
     set latencies {}
     set inner {}
-    foreach pin $pins {
-        set latency [rise_arrival $pin $clock]
+    foreach sink [dict get $sinks $clock] {
+        lassign $sink pin latency
         if {[lsearch -exact $generator_pins [get_full_name $pin]] >= 0} {
             lappend generator_rows [format "%-16s %s %.1f ps (clock generator, not in skew)" \
                                         $clock [get_full_name $pin] $latency]
@@ -196,8 +226,18 @@ puts $report ""
 puts $report "port_max_ps is the largest part of a latency inside a partition, from its clock pin."
 puts $report ""
 puts $report [join $generator_rows "\n"]
+puts $report ""
+puts $report "[llength $register_pins] register clock pins, [llength $unclocked] reached by no clock"
+if {[llength $unclocked]} {
+    puts $report [join [lrange [lsort -dictionary $unclocked] 0 19] "\n"]
+}
 close $report
 puts [read [open $reports/clocks.rpt]]
+
+if {[llength $unclocked]} {
+    puts "clock_report: FAIL [llength $unclocked] register clock pins reached by no clock"
+    exit 1
+}
 
 if {$checked < 34} {
     puts "clock_report: FAIL $checked clocks with targets found, 34 expected"

@@ -190,9 +190,9 @@ if {$top_spef ne "none" || $port_spef ne "none"} {
 # is bounded by set_max_delay below, so the warning for each pair is noise.
 suppress_msg 1010
 
-# Hierarchical pins are no endpoints in a flat session. The top's bound on
-# the partitions' reset pins is therefore dropped here with this warning,
-# and the paths stay bounded from the reset ports.
+# Hierarchical pins are no endpoints in a flat session. The top's bounds on
+# the partitions' reset and scan input pins are therefore dropped here with
+# this warning, and restated below together with the partition's own.
 suppress_msg 1551
 
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
@@ -230,6 +230,21 @@ if {$mode eq "func"} {
             }
         }
     }
+}
+
+# Raw resets and scan inputs into the partitions
+# The top bounds these at 600 ps up to the partition pins and the partition
+# at 600 ps on from its pins. A hierarchical pin is no endpoint here, so the
+# path from the top port is bounded by the sum of the two, 1200 ps. Without
+# this, one level's 600 ps would hold the whole path. The partition's shift
+# constraints bound no reset pin, so mode shift keeps the figure of mode func.
+set reset_pins {}
+foreach partition $partitions {
+    lappend reset_pins {*}[get_pins "$partition/core_rst_n $partition/rx_lane_rst_n_*"]
+}
+set_max_delay 1200 -ignore_clock_latency -from [get_ports {core_rst_n rx_lane_rst_n_*}] -through $reset_pins
+if {$mode eq "func"} {
+    set_max_delay 1200 -ignore_clock_latency -from [get_ports scan_in*] -through [get_pins u_port_*/scan_in*]
 }
 
 # Session edits for the bad-input cases under tests/cases

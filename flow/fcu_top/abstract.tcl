@@ -10,15 +10,18 @@ source flow/fcu_top/views.tcl
 set corner $::env(VIEW_CORNER)
 set ::env(FCU_VIEWS) 1
 
+# The extraction is written out and read back ahead of the SDC, since the
+# timer does not see it otherwise.
 read_top_views
 read_db $build/6_final.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-
 file mkdir $build/views
+write_spef $build/views/${design}_$corner.spef
+read_spef $build/views/${design}_$corner.spef
+read_sdc $func_sdc
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
