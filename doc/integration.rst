@@ -142,9 +142,10 @@ M8 straps run to the die edge and carry pin shapes there as well.
 Layer  Direction   Width (um)  Pitch (um)  Notes
 =====  ==========  ==========  ==========  ====================================
 M9     vertical    1.600       15.0        supply pins, full die height
-M8     horizontal  1.600       15.0        to the die edge
+M8     horizontal  1.600       7.5         to the die edge
 M7     vertical    0.544       10.8        none over the cell bus column east
-                                           of the partitions
+                                           of the partitions; 0.288 um at
+                                           2.16 um inside each SRAM outline
 M6     horizontal  0.288       5.4         core rows outside the macros
 M5     vertical    0.120       5.4         core rows; 1.08 um pitch over each SRAM
 M1/M2  horizontal  0.018       0.54        rails of the cell rows
@@ -410,14 +411,16 @@ corner. They leave out the items below.
   `s_axil_*`, `cfg_irq` and `cfg_rst_n` have no arcs, and `cfg_clk_out` has
   no arc from `core_clk`.
 - Driving cells. The views are written without them, so the arcs start at
-  the pin.
+  the pin. The partition's clock ports are given 40 ps of transition, the
+  slew of the top's tree at those pins.
 - Power. The views have no leakage or internal power groups.
 - The outline. The `area` attribute is the cell area, and the LEF gives the
   outline.
 
-The views do carry the extracted wires of the final database and the trees
-built inside each level, as clock tree path arcs on `core_clk` and, in the
-partition's views, on the lane clock pins. The top's views are written with
+The views do carry the extracted wires of the final database, written out
+and read back, since the timer does not see an extraction otherwise, and
+the trees built inside each level, as clock tree path arcs on `core_clk`
+and, in the partition's views, on the lane clock pins. The top's views are written with
 the partition's views of the same corner and the typical SRAM models.
 
 10 Figures resting on the SRAM models

@@ -409,6 +409,17 @@ the SRAMs (8 x 6 mW and 2 x 8 mW) in about 150 by 45 um, and gets 2.0%. The
 top is fed on a 30 um grid of points on its M9 straps, the bump pitch assumed
 here, and a 15 um grid over the SRAM row.
 
+The SRAMs draw 36 to 43 uA/um2, about twelve times a partition's density,
+so the grid above them is denser than the core's. Each SRAM carries M5
+straps every 1.08 um over its M4 rails and M7 straps of 0.288 um every
+2.16 um inside its outline, and M8 runs at 7.5 um, half the M9 pitch,
+across the whole die. With M8 at 15 um and the core's M7 straps alone,
+the SRAM current ran up to 7.5 um along M7 to the next M8 strap, and the
+drop reached 3.10% at the state SRAMs (run fcu_top_turn_hold). The
+command's IR scripts on that routed design with the new grid give 1.55%
+on VDD and 1.67% on VSS, worst in the west margin; this is an estimate
+until a design routed on the new grid is signed off.
+
 7.9 Clock trees
 ---------------
 
@@ -441,6 +452,16 @@ arrival plus the partition's own latency, which is read from the
 clock-tree arcs of its view), and the global route stage takes balance
 buffers off again while the top's registers are late on the route's own
 estimate.
+
+Each SRAM clock pin (25 fF) has a BUFx12 leaf of its own, on the net that
+drives the nearest register leaf. Hung on a register leaf, the pin made up
+25 of the 40 fF on a BUFx8, whose registers then read 65.8 ps of clock
+slew at TT against the 60 ps limit.
+
+The partition's views are written from its routed database with the
+extraction read back and 40 ps of transition at its clock ports, the slew
+that the top's tree delivers there (29 to 45 ps at SS). Their clock-tree
+arcs and port arcs are therefore those of the routed partition as placed.
 
 The `cfg_clk` leaves arrive up to about 170 ps before the top's `core_clk`
 leaves. Every `cfg_clk` to `core_clk` bit therefore needs that much hold
