@@ -178,8 +178,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_5_hold_shift.odb flow/fcu_top/grt.tcl flow/fcu_top/
 	$(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_FILE=runs/fcu_top_grt_congestion.png \
 	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/grt.tcl 2>&1 | tee $(TOP)/logs/5_1_grt.log
 
-# The detailed route has threads of its own, pinned like every stage's.
-TOP_ROUTE_THREADS := 10
+# The detailed route has threads of its own, pinned like every stage's: 14
+# of the 15 cores, since by then the partition's sign-off has ended and the
+# route is the only run of make signoff.
+TOP_ROUTE_THREADS := 14
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/fcu_top/route.tcl $(TOP_BACK_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
