@@ -145,7 +145,8 @@ $(PORT)/6_final.odb $(PORT)/6_final.def $(PORT)/6_final.v &: $(PORT)/5_3_eco.odb
 $(PORT)/5_2_route.spef: $(PORT)/5_2_route.odb flow/fcu_port/extract.tcl
 	$(call port_pinned_stage,extract,5_2_extract)
 
-$(PORT)/5_3_eco.odb: $(PORT)/5_2_route.odb $(PORT)/5_2_route.spef flow/fcu_port/eco.tcl $(PORT_BACK) constraints/fcu_port_shift.sdc
+$(PORT)/5_3_eco.odb: $(PORT)/5_2_route.odb $(PORT)/5_2_route.spef flow/fcu_port/eco.tcl $(PORT_BACK) constraints/fcu_port_shift.sdc \
+                   flow/fcu_top/vt_swaps.tcl flow/fcu_top/slew_report.tcl
 	$(call port_pinned_stage,eco,5_3_eco)
 
 # GDS

@@ -18,6 +18,17 @@ kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+
+proc unrouted_net_count {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -29,7 +40,6 @@ foreach inst [$block getInsts] {
 # (extract.tcl): with it in this session, the detailed router below laid
 # new wires for every net over the old ones.
 read_spef $build/5_2_route.spef
-global_route -start_incremental
 
 # ============================================================================
 # Edits
@@ -53,14 +63,38 @@ puts "on extracted wires: $slew_misses slew and $cap_misses capacitance violatio
 # repair added 10 buffers and the route of the touched nets stopped at 54
 # markers, so the repair aims just above the floor.
 set hold_floor 8.0
+
+# A slew miss alone is first met by moving its driver one flavour faster,
+# which keeps the cell's layout and every wire, so that nothing is routed
+# again. A route of two touched nets once started from a pin without an
+# access point (DRT-1231), removed the wires of every net on that cell,
+# the scan enable's among them, and stopped at 16 markers after 64
+# iterations, for one pin 3.1 ps over its limit. A swap is kept only with
+# 10 ps of hold slack through the cell and the worst hold still at the
+# floor (vt_swaps.tcl).
+if {$slew_misses && !$cap_misses && $worst_hold >= $hold_floor} {
+    source flow/fcu_top/vt_swaps.tcl
+    set unrouted_before [unrouted_net_count $block]
+    set report [open $build/reports/5_3_eco_swaps.txt w]
+    set slew_swaps [slew_vt_swaps 10.0 $report]
+    close $report
+    set worst_hold [sta::worst_slack -min]
+    set slew_misses [sta::max_slew_violation_count]
+    set unrouted_after [unrouted_net_count $block]
+    puts [format "threshold voltage swaps for slew: %d; then hold %.1f ps, %d slew violations, nets without wire %d before and %d after" \
+              $slew_swaps $worst_hold $slew_misses $unrouted_before $unrouted_after]
+    if {$unrouted_after != $unrouted_before} {
+        stage_fail "threshold voltage swaps lost the wires of [expr {$unrouted_after - $unrouted_before}] nets"
+    }
+}
 if {$worst_hold >= $hold_floor && $slew_misses == 0 && $cap_misses == 0} {
-    puts [format "hold met on extracted wires (%.1f ps), no slew or capacitance miss: no edit" $worst_hold]
-    global_route -end_incremental
+    puts [format "hold met on extracted wires (%.1f ps), no slew or capacitance miss: no routing edit" $worst_hold]
     global_connect
     stage_verdict eco
     write_db $build/5_3_eco.odb
     exit
 }
+global_route -start_incremental
 if {$slew_misses || $cap_misses} {
     repair_design -slew_margin 10 -cap_margin 10
 }
