@@ -1,0 +1,142 @@
+.. ============================================================================
+.. fcu_clean_signoff.rst  both levels from a clean checkout by make signoff
+.. ============================================================================
+
+=================================================================
+Both levels from a clean checkout, with pin spacing and SRAM feed
+=================================================================
+
+1 Runs
+======
+
+A first clean run, a fresh clone of commit b4c5a2b brought to commit
+3ae842c, built the partition and had taken the top to its hold stages
+when the build machine was replaced; its build folder went with it and
+it gave no result.
+
+This run is a fresh clone of commit d461cee, with `build/` linked to an
+empty folder, started at 13:18 UTC on 2026-12-22:
+
+   make signoff
+
+It builds the partition to its GDS, writes the partition's views from its
+final database (one corner a session), builds the top from its synthesis
+to its GDS on them, runs the command on both levels and then the
+project's own checks. Commit d461cee differs from 3ae842c in the
+documents and in the thread count of the top's detailed route and ECO
+(14, pinned).
+
+The partition's detailed route ended with no marker, and its ECO stage
+failed (section 2, partition ECO), so that `make signoff` judged nothing
+and ran nothing after the partition (0 passed, 14 failed, 108 minutes).
+Commit dd9001a changes the partition's ECO stage and the Makefile rule of
+that stage alone. The clone was brought to it and `make signoff` was run
+again at 15:09 UTC in the same build folder: it kept the partition's
+stages up to the detailed route and its extraction, which commit d461cee
+had built from inputs that dd9001a leaves unchanged, and made every later
+stage of both levels.
+
+2 Causes and fixes
+==================
+
+The first cause below was read on this run's partition; the others were
+read on run `fcu_top_turn_hold`, as the paragraph after it says.
+
+Partition ECO. The routed partition missed nothing but one slew limit:
+`output2167/A` at 323.1 ps against 320 ps (SS), at the end of a 65 um wire
+from `g_link[1].u_msg_builder/_579_`, an RVT INVx1 near the partition's
+south edge, to the output buffer at its north edge. The ECO repaired it
+with `repair_design`, which touched 2 nets, and routed again. The router
+stopped on a pin without an access point (DRT-1231) on a scan flop's `SE`
+pin; the stage then removed the wires of every net on that flop, the scan
+enable's among them, and the route of those stood at 16 markers from its
+fifth iteration to its 64th. The ECO now first moves the driver of a slew
+miss one flavour faster, which keeps the cell's layout and every wire, the
+same swap as the top's ECO. On the clean run's route it swapped that
+inverter to LVT: 0 slew violations after, hold unchanged at +8.1 ps on
+the extracted wires, no net lost its wire, and no routing edit.
+
+The causes from here on were read on run `fcu_top_turn_hold` (its route
+database, the command's results on it, and flat timing of both final
+netlists).
+
+Partition pins beside its straps. 29 of the top route's 51 markers lay at
+the partition edges, on the cell bus pins `cell_in`/`cell_out` [3] and
+[221], 69 and 51 nm from the partition's own M6 straps. The spacing table
+asks 72 nm beside a 288 nm strap. The partition's pin stage had kept one
+track pitch (64 nm) between a strap's edge and a pin's centre line, so the
+pin's edge could lie 48 nm from the strap. The partition passed its own
+routing check, since no wire of its own lies on those pins from outside;
+the top's wire into each pin lies on the pin. The pin stage now keeps the
+spacing that the strap's width asks for, and the floorplan check holds
+every signal pin to it (failing on the old partition with 4 pins, and on
+the edited case).
+
+Views without wires. The partition's views were written right after
+`extract_parasitics`, which the timer does not read. Its timing session
+had no wire at all: `tx_ready_1` 0.52 fF, the buffer pin alone. Timed
+again with the command's extraction, the same netlist and SDC gave setup
+arcs up to 52 ps longer (`tx_ready_1` 84.3 against 136.1 ps at SS) and
+the tree's insertion 20 to 32 ps later. The views also assumed an ideal
+edge at the clock pins, where the top's tree delivers 29 to 45 ps of slew
+at SS. The top had therefore been closed against arcs that were too short,
+which is what flat timing found: `tx_ready` setup at -65.8 ps and hold
+into the partitions' inputs at -12.3 ps at FF. The view stages of both
+levels now write the extraction out and read it back ahead of the SDC,
+and the partition's clock ports get 40 ps of transition. On the clean
+partition the `upd_ready_0` hold arc at FF went from 29.0 to 59.0 ps.
+
+Static drop at the SRAMs. The SRAMs draw 36 to 43 uA/um2 (a partition
+3.2). Their M5 straps pick up the M4 rails well, but few vias lead up:
+over `u_local_state` 2 M7 straps and 4 M7 to M8 vias per net, over
+`g_bank[1]` none. The current ran up to 7.5 um along M7 to the 15 um M8
+straps. M8 now runs at 7.5 um, and the SRAM grid adds M7 straps of 0.288
+um every 2.16 um inside each SRAM's outline. The command's own IR scripts,
+run on the old routed database with the grid replaced::
+
+   grid                           VDD       VSS
+   unchanged                      3.10 %    2.39 %
+   M8 at 7.5 um alone             1.58 %    2.03 %
+   M8 and SRAM M7 straps          1.55 %    1.67 %   (worst in the west margin)
+
+SRAM clock pins. Each SRAM clock pin (25 fF) hung on a register leaf, a
+BUFx8 whose net then carried 40 fF. Its registers read 65.8 ps of clock
+slew at TT (limit 60 ps), and the bank 2 SRAM's routed clock came out 6.4
+ps later than the global route's estimate, which with a 4.6 ps faster data
+path gave the -2.0 ps hold miss at `wd_in[25]`. Each SRAM pin now has a
+BUFx12 leaf of its own on the register leaf's net, and the hold repairs
+give the SRAM clock pins 16 ps of hold uncertainty (8 ps over the
+clocks'), since the extraction read SRAM input hold up to 17.1 ps below
+the estimate.
+
+Slew. The 51 pins over 320 ps lay on 12 nets, 7 of them carrying a hold
+buffer; the hold repair judges slew on placement estimates and no
+electrical repair followed it. The global route stage repairs slew again
+after its hold repair, and each hold session of the global route first.
+
+`cfg_clk_out`. The shift hold stage balanced the `cfg_clk` tree against
+`core_clk` in whole 40 ps steps, rounded down, and left 31.6 ps open. It
+now rounds. The ECO read its SDC before its SPEF, so that the port delays
+took their reference register from arrivals without wires (-29.7 ps in the
+ECO against -5.7 ps in the command); it now reads the SPEF first.
+
+ECO. Besides the setup swaps, the ECO swaps drivers of slew misses to LVT
+(with 10 ps of hold slack kept) and cells on hold misses to RVT (with 10
+ps of setup slack kept), each swap kept only if it helps. On the old
+route: 75 swaps, hold from -5.3 to +0.4 ps, slew pins from 51 to 32.
+
+Guides inside macros. The two shorts and the M6 bend at `u_port_2` came
+from a global route guide on M6 5.4 um inside the partition, whose
+abstract obstructs M1 to M6 over its whole outline; the global router
+crossed those zero-capacity edges beside the congested band above bank 4.
+The route stage now lists such guides before it starts.
+
+Router markers at banks 3 and 4. The 18 markers at the upper pin-side
+corners of banks 3 and 4 come from the horizontal traffic over the middle
+banks, where only M6 crosses an SRAM: 446 and 462 routed M6 wires cross
+banks 3 and 4 (300 and 303 over banks 1 and 5), 12 to 15 a micron of the
+15.6 tracks, and the crossbar's per-bank nets have their loads at the
+banks' top corners (y 138 to 146 um), where the top's M6 strap pair also
+lies. A region adjustment of 0.30 on M6 over the SRAM row, tried on the
+old global route, raised the overflow from 22 to 1,140 edges; the traffic
+has no other layer. No fix is in this run.
