@@ -177,7 +177,10 @@ on the same database and GDS at that commit gave::
    antenna, rebuilt, levels, faults
 
 (`lock` is not applicable in the clone's folder, which has no lock to
-compare; CI runs that check.) Setup fell from +26.1 to +1.2 ps between the
-two layouts. The pin stage of commit b4c5a2b moved the cell bus pins that
-lay beside the straps, and the stages after it are timing-driven from
-those pins; the new worst path was not traced in this run.
+compare; CI runs that check.) The worst setup path is the port input
+`upd_ready_1` (input delay 600 ps after the reference register's clock,
+which arrives at 202.9 ps) through two hold buffers of 18.9 and 22.2 ps,
+the input buffer and the update queue's write enable into
+`g_link[1].u_update_queue/store_q[2][15]`: +1.2 ps. The hold buffers
+serve the input's hold budget at FF. Why this path lost 24.9 ps against
+the previous layout was not traced in this run.
