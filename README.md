@@ -23,48 +23,52 @@ spine between them with the ten SRAMs in one row and the top's own logic,
 the cell bus port buffers in the 10.8 um west margin and the bus turn
 buffers in the 12 um east column at the spine's height.
 
-**Status: not signed off. Release 1.0 is not signed off.** The RTL is
-frozen and both testbenches pass, with coverage and mutants above their
-bars at both levels. The partition `fcu_port` is signed off: SIGNOFF PASS
-in the `make signoff` run of run `fcu_top_turn_hold` (commit 15f99b1,
-working build), and with `--release` on the same build. The top `fcu_top`
-was built and judged whole by the same `make signoff` run: SIGNOFF FAIL.
-Setup is met on the command's extraction; it misses hold by 2.0 ps on one
-endpoint and `cfg_clk_out` by 5.7 ps in mode shift, slew at 51 pins, 10
-LVS shorts and the routing check at the router's 51 markers, and its
-static drop is 3.10% against 2%; flat timing of the hierarchy misses
-setup by 65.8 ps on `core_clk`. The ECO on the routed database changes
-threshold voltage alone, since routed ECOs of a few dozen cells did not
-converge. This `make signoff` ran in the working build, whose partition
-stages were made earlier from the same inputs; the run from a clean
-checkout into an empty `build/` was stopped in the top's global route for
-time (run record `fcu_top_turn_hold`, section 8). The `make signoff` run
-was stopped once the command's runs had ended, and the project's own checks
-were run by their own targets on the same build and commit (section 7):
-scan shift, four-state reset, SLVT share, Gray report and `make handoff`
-pass; flat timing, the clock report and the summed IR drop fail. The tag
-`v1.0` marks this state: a release that is not signed off, whose build
-inputs are those of commit 15f99b1. Open items stand in
-`signoff/pending`.
+**Status: not signed off. Release 1.0 is not made: no tag `v1.0`
+stands in this repository.** The RTL is frozen and both testbenches pass,
+with coverage and mutants above their bars at both levels.
+
+The partition `fcu_port` is signed off from a clean checkout. In run
+`fcu_clean_signoff`, `make signoff` rebuilt it into an empty `build/`
+from commit d461cee (its stages up to the detailed route) and commit
+dd9001a (its ECO and every later stage; the two commits give the earlier
+stages the same inputs). The command gave SIGNOFF PASS (27 checks) on its
+final database and GDS at commit 37c7323, which records that run's
+figures, and SIGNOFF PASS with `--release` on the same build; scan shift
+passes through its 4 chains. Its first judgement, at commit dd9001a,
+failed the `record` check alone, against the previous layout's figures.
+
+The top `fcu_top` was last judged whole in run `fcu_top_turn_hold`
+(commit 15f99b1, working build): SIGNOFF FAIL, with setup met on the
+command's extraction and misses in hold (2.0 ps on one endpoint,
+`cfg_clk_out` 5.7 ps in mode `shift`), slew at 51 pins, routing and LVS
+at the router's 51 markers, one DRC marker, static drop (3.10% against
+2%) and clock slew at 4 pins; flat timing of the hierarchy missed in
+every session. Its rows below are from that run. The top of the clean run
+(on commits d461cee and dd9001a, with the fixes of commits b4c5a2b to
+3ae842c that no earlier top had) was still being built when this README
+was last changed, and the top has not been judged on it. Open items stand
+in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that made it. Timing is at the slow corner (SS,
 0.63 V, 100 C) unless a fast-corner (FF) figure is named, with the 5% derate
 and the uncertainties of the specification. The partition's figures are
-the `signoff` command's, on its own extraction. The top's are the flow's,
+the `signoff` command's, on its own extraction, from the clean run
+`fcu_clean_signoff`; the top's rows are from run `fcu_top_turn_hold`, whose
+partition was an earlier layout of the same RTL. The top's are the flow's,
 on the global route's estimate, or the command's on the final database of
 the ECO, as the table says.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; SIGNOFF PASS with `--release` | `fcu_top_turn_hold`, `make signoff` (the partition database of `fcu_port_input_hold`) |
-| `fcu_port` setup and hold, routed | met in both modes at SS, TT and FF | setup +26.1 ps (func, SS); hold +11.2 ps (func and shift, FF) | `fcu_port_input_hold`, judged again in `fcu_top_turn_hold` |
-| `fcu_port` slew, capacitance | Liberty and SDC | worst slew 269.9 ps against 320 ps; capacitance met | same |
+| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; SIGNOFF PASS with `--release` | `fcu_clean_signoff`, commit 37c7323 (build of d461cee and dd9001a) |
+| `fcu_port` setup and hold, routed | met in both modes at SS, TT and FF | setup +1.2 ps (func, SS); hold +8.7 ps (func and shift, FF) | same |
+| `fcu_port` slew, capacitance | Liberty and SDC | worst slew 281.2 ps against 320 ps; capacitance met | same |
 | `fcu_port` routing, DRC and LVS | no marker | 0 router markers, 0 DRC markers outside the stock rules, LVS passes | same |
-| `fcu_port` static IR drop | 0.5% share of 2.5% | 0.360% | same |
-| `fcu_port` clock trees | core 250 ps, lane 280 ps from the pin | core_clk mean 188.0 ps, skew 90.5 ps; lanes 104 to 114 ps mean | same |
-| `fcu_port` cells and outline | about 24,000; at most 6,650 um2 | 24,493 synthesized; 4,262.3 um2 of cells; die 6,644.4 um2 | same |
+| `fcu_port` static IR drop | 0.5% share of 2.5% | 0.369% | same |
+| `fcu_port` clock trees | core 250 ps, lane 280 ps from the pin | core_clk mean 189.2 ps, skew 96.2 ps; lanes 104.0 to 113.8 ps mean | same |
+| `fcu_port` cells and outline | about 24,000; at most 6,650 um2 | 24,493 synthesized; 4,259.4 um2 of cells; die 6,644.4 um2 | same |
 | `fcu_top` outline | at most 93,100 um2, channels and column at most 12 um | 381.132 x 244.080 um = 93,025 um2, east column 11.988 um | `fcu_top_clock_mux` |
 | `fcu_top` partition pins on tracks | every M4, M5 and M6 pin | floorplan check passes on both rows | same, `scripts/check_floorplan.tcl` |
 | `fcu_top` global route | no overflow | 34 edges after 12 congestion iterations, most on M6 (open; the route admits 40) | `fcu_top_turn_hold` |
@@ -90,8 +94,8 @@ the ECO, as the table says.
 | cell bus cycles, top | exactly 16 | 16 | top testbench |
 | sweep cycles | 256 or less | 256 | top testbench `sweep` |
 | depth report to readable flag | 4 cycles or less | 4 | top testbench `depth` |
-| line and branch coverage | 90% | partition 100% and 100% | `fcu_port_input_hold` |
-| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 | same |
+| line and branch coverage | 90% | partition 100% and 100% | `fcu_clean_signoff`, commit 37c7323 (build of d461cee and dd9001a) |
+| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20 | same |
 | SLVT share, each level | 35% or less | 0% at both levels (0 of 40,497 cells at the top): the flow uses LVT and RVT only | `fcu_top_turn_hold`, `make signoff` |
 
 The top's own logic is larger than planned (26,890 cells synthesized
