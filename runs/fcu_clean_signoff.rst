@@ -184,3 +184,47 @@ the input buffer and the update queue's write enable into
 `g_link[1].u_update_queue/store_q[2][15]`: +1.2 ps. The hold buffers
 serve the input's hold budget at FF. Why this path lost 24.9 ps against
 the previous layout was not traced in this run.
+
+4 Top, to the global route
+==========================
+
+The top was built on the partition's views of this run, written from its
+final database, one corner a session. Its stages up to the global route
+took from 15:13 to 17:00 UTC. Figures from the stage logs of
+`build/fcu_top` (the flow's, on the global route's estimate):
+
+==============================  ==========================================
+Item                            Figure
+==============================  ==========================================
+hold buffers                    1,441 after the tree, 3,962 and 862 in
+                                the hold sessions, 7,104 at the end of
+                                the global route (8,817 in run
+                                `fcu_top_turn_hold`)
+cells, cell area                39,026; 5,340.5 um2 with taps
+global route overflow           37 edges (M4 18, M6 13, M2 5, M5 1) on
+                                the first route of the stage (34 in run
+                                `fcu_top_turn_hold`); the incremental
+                                routes after each repair also ended with
+                                congestion (GRT-0115)
+setup repair on the estimate    -139.6 ps on 1,628 endpoints after the
+                                electrical repair, -3.3 ps after the
+                                first setup repair, +14.5 ps at the end
+                                (func SS, with a 40 ps margin; +40.4 ps in
+                                run `fcu_top_turn_hold`)
+hold, func                      +10.0 ps at FF, +28.8 ps at SS
+hold, shift                     `cfg_clk_out` -32.7 ps at FF (test_clk);
+                                every other endpoint met
+core_clk balance                partition pins 375.3 to 394.4 ps, their
+                                registers 552.4 to 571.5 ps with the
+                                views' latency, the top's registers mean
+                                551.3 ps (one of them at 58.7 ps, not
+                                traced)
+cfg_clk                         346.3 to 350.4 ps at the top's registers
+guides inside macros            0 (2 shorts came from one in run
+                                `fcu_top_turn_hold`)
+==============================  ==========================================
+
+The setup repair ended 25.5 ps short of its 40 ps margin, so the route
+starts with less room than in run `fcu_top_turn_hold`, where the route
+and extraction then cost up to 78 ps on a few paths and the ECO's swaps
+won it back.
