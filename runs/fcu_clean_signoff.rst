@@ -228,3 +228,44 @@ The setup repair ended 25.5 ps short of its 40 ps margin, so the route
 starts with less room than in run `fcu_top_turn_hold`, where the route
 and extraction then cost up to 78 ps on a few paths and the ECO's swaps
 won it back.
+
+5 Top, detailed route
+=====================
+
+The detailed route (14 threads, 12 iterations) ran from 17:00 to 18:13
+UTC and ended at 75 markers (51 in run `fcu_top_turn_hold`, 10 threads):
+
+==========================  ===============================================
+Kind (router)               Markers
+==========================  ===============================================
+Short                       31
+Lef58EolKeepOut             22
+Metal Spacing               16
+Lef58SpacingEndOfLine        4
+Lef58CutSpacingTable         2
+==========================  ===============================================
+
+67 of the 75 lie in one window of 2 by 10 um, x 195.5 to 197.2 um and y
+136.5 to 151.5 um: the upper pin-side corner of the bank 3 SRAM, on M2
+to M6 (`runs/fcu_clean_signoff_bank3_corner.png`, an 18 by 18 um window
+with M2 to M6 and the markers). 5 more lie near x 200 to 218 um, y 140
+um, at bank 4. The markers at the partition edges, on the zero-capacity
+gcell row at `u_port_2` and at the bus pins beside the straps, which run
+`fcu_top_turn_hold` had, are gone: the global route listed no guide
+inside a macro, and the partition pins keep the strap spacing.
+
+The corner of bank 3 is the cluster that section 2 traced in run
+`fcu_top_turn_hold` (18 markers at banks 3 and 4 there): the horizontal
+traffic over the middle banks, which only M6 may carry across an SRAM,
+meets the SRAM's pin column on M4 at its top, where the crossbar's
+per-bank nets have their loads. In this run the cluster is larger and
+sits at bank 3 alone. No fix was tried in this run.
+
+The extraction of the route (`5_2_route_extract`) read, before the ECO,
+in mode func at SS and FF: setup -41.8 ps on 196 endpoints, hold -11.5
+ps on 32 endpoints, and 4 pins over the slew limit (worst `place4683/Y`,
+357.1 ps). The global route's estimate had setup at +14.5 ps.
+
+Pictures: `runs/fcu_clean_signoff_routed.png` (the routed top, every
+layer), `runs/fcu_clean_signoff_grt_congestion.png` (the global route's
+congestion, written by the global route stage).

@@ -6,9 +6,10 @@ source flow/fcu_top/settings.tcl
 
 read_db $build/5_2_route.odb
 
-# The whole die with every routing layer, then a 16 by 12 um window on the
-# channel between u_port_5 and u_port_4, where the south row's M6 markers
-# lie, with M6 and V6 alone and the router's markers on.
+# The whole die with every routing layer, then a window with the router's
+# markers on: by default 16 by 12 um on the channel between u_port_5 and
+# u_port_4, where the south row's M6 markers lay, with M6, V6 and M7 alone.
+# IMAGE_AREA (x0 y0 x1 y1 in um) and IMAGE_LAYERS choose another window.
 proc draw_layers {layers} {
     gui::clear_highlights -1
     gui::set_display_controls "*" visible false
@@ -28,6 +29,14 @@ draw_layers {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
 save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
     -resolution 0.2 $::env(IMAGE_FILE)
 
-draw_layers {M6 V6 M7}
+set zoom_area   {270 46 286 58}
+set zoom_layers {M6 V6 M7}
+if {[info exists ::env(IMAGE_AREA)]} {
+    set zoom_area $::env(IMAGE_AREA)
+}
+if {[info exists ::env(IMAGE_LAYERS)]} {
+    set zoom_layers $::env(IMAGE_LAYERS)
+}
+draw_layers $zoom_layers
 gui::select_marker_category DRC
-save_image -area {270 46 286 58} -resolution 0.01 $::env(IMAGE_ZOOM)
+save_image -area $zoom_area -resolution 0.01 $::env(IMAGE_ZOOM)
