@@ -245,11 +245,12 @@ Lef58SpacingEndOfLine        4
 Lef58CutSpacingTable         2
 ==========================  ===============================================
 
-67 of the 75 lie in one window of 2 by 10 um, x 195.5 to 197.2 um and y
-136.5 to 151.5 um: the upper pin-side corner of the bank 3 SRAM, on M2
+66 of the 75 lie within x 195 to 198 um and y 140.9 to 146.5 um (one
+more at x 184.6 um): the upper pin-side corner of the bank 3 SRAM, on M2
 to M6 (`runs/fcu_clean_signoff_bank3_corner.png`, an 18 by 18 um window
-with M2 to M6 and the markers). 5 more lie near x 200 to 218 um, y 140
-um, at bank 4. The markers at the partition edges, on the zero-capacity
+with M2 to M6 and the markers). 6 lie at x 211 to 218 um, y 136.5 to
+151.5 um, at bank 4's corner, one at x 201.2 um and one at x 136.5 um,
+all in the spine. The markers at the partition edges, on the zero-capacity
 gcell row at `u_port_2` and at the bus pins beside the straps, which run
 `fcu_top_turn_hold` had, are gone: the global route listed no guide
 inside a macro, and the partition pins keep the strap spacing.
