@@ -56,6 +56,13 @@ fcu_top_turn_hold      fcu_top     global        +40.4     0         +10.0   34 
 fcu_top_turn_hold      fcu_top     routed, ECO,  +2.4      0         -2.0    34        51     5,402 um2 cells at
                                    sign-off      core_clk            fast                     global route,
                                                                                               die 381.1 x 244.1 um
+fcu_clean_signoff      fcu_port    routed, ECO,  +1.2      0         +8.7    0         0      4,259 um2 cells,
+                                   sign-off      core_clk            fast                     core 6,297 um2
+fcu_clean_signoff      fcu_top     global        +14.5     0         +10.0   37        n/a    5,341 um2 cells,
+                                   route         core_clk            fast                     die 381.1 x 244.1 um
+fcu_clean_signoff      fcu_top     routed,       -41.8     n/a       -11.5   37        75     5,341 um2 cells at
+                                   extracted,    core_clk            fast                     global route,
+                                   before ECO                                                 die 381.1 x 244.1 um
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -104,3 +111,12 @@ alone. Its routed row gives the command's whole run on the top from
 `make signoff` (commit 15f99b1, working build): SIGNOFF FAIL, with setup
 met for the first time at the top (+2.4 ps at SS). Its hold figure is
 mode func at FF; `cfg_clk_out` misses by 5.7 ps in mode shift at FF.
+
+Run `fcu_clean_signoff` is `make signoff` from a clean checkout into an
+empty `build/`, at commits d461cee and dd9001a (the partition's ECO stage
+changed after its first attempt failed; the stages before it were kept).
+Its partition row gives the command's whole run (SIGNOFF PASS at commit
+37c7323, also with `--release`). Its top rows give the flow's global
+route estimate and the ECO stage's reading of the route's extraction in
+mode func before its edits (the TNS was not printed); the top had not been
+judged by the command when this table was last changed.
