@@ -45,9 +45,15 @@ at the router's 51 markers, one DRC marker, static drop (3.10% against
 2%) and clock slew at 4 pins; flat timing of the hierarchy missed in
 every session. Its rows below are from that run. The top of the clean run
 (on commits d461cee and dd9001a, with the fixes of commits b4c5a2b to
-3ae842c that no earlier top had) was still being built when this README
-was last changed, and the top has not been judged on it. Open items stand
-in `signoff/pending`.
+3ae842c that no earlier top had) reached its global route at +14.5 ps of
+setup on the estimate with 37 overflow edges, and its detailed route at
+75 router markers, 66 of them at the upper pin-side corner of the bank 3
+SRAM; the route's extraction read setup -41.8 ps and hold -11.5 ps in
+mode func before the ECO. Its ECO was running when this README was last
+changed, and the top has not been judged by the command on this build;
+nor have flat timing, the Gray and clock reports and the summed IR drop
+been run on it (run record `fcu_clean_signoff`). Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
