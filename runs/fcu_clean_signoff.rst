@@ -270,3 +270,40 @@ ps on 32 endpoints, and 4 pins over the slew limit (worst `place4683/Y`,
 Pictures: `runs/fcu_clean_signoff_routed.png` (the routed top, every
 layer), `runs/fcu_clean_signoff_grt_congestion.png` (the global route's
 congestion, written by the global route stage).
+
+6 Not run, open and weaknesses
+==============================
+
+When this record was last changed the run was in the top's ECO. Not run
+on this build, and so not known for it: the command on the top (whole and
+with `--release`), the top's scan shift, the four-state reset simulation
+of the final netlists, the SLVT share, the supply feed point check, flat
+timing of the hierarchy, the Gray and clock reports, the summed IR drop
+and `make handoff`. The figures of run `fcu_top_turn_hold` stand for the
+top in the README and `signoff/pending` until those have run.
+
+Open, with what this run showed:
+
+- The router's markers at the upper pin-side corner of the bank 3 SRAM
+  (66 of 75). One attempt (an M6 region adjustment over the SRAM row,
+  section 2) was rejected; no second or third attempt has been made.
+- Setup after the route: the global route's repair ended at +14.5 ps
+  against its 40 ps margin, and the route's extraction read -41.8 ps on
+  196 endpoints before the ECO's swaps.
+- `cfg_clk_out` hold in mode `shift` at FF: -32.7 ps on the global
+  route's estimate after its repair (-5.7 ps at sign-off in run
+  `fcu_top_turn_hold`).
+- The partition's setup margin is 1.2 ps, on the `upd_ready_1` input path
+  behind two hold buffers; why it lost 24.9 ps against the previous
+  layout was not traced.
+- One top register reads core_clk at 58.7 ps where the top's registers
+  average 551.3 ps (the global route stage's clock table); it was not
+  identified.
+
+Weaknesses: the partition ECO's route after a DRT-1231 (removing every
+wire of the cell's nets, the scan enable's among them) did not converge
+in this run; the ECO now avoids the route for a slew miss alone, but a
+hold repair would still take that path. The first partition judgement
+failed `record` because the recorded figures came from another layout;
+the top's record will fail in the same way on its first judgement of this
+layout, since its figures cannot be recorded before that run.
