@@ -444,15 +444,17 @@ an estimate:
 11 Sign-off figures
 ===================
 
-The release's sign-off figures are listed below. The last run is the routed
-top of `fcu_top_column_route` with the partition of `fcu_port_chain_end`,
-before the clock multiplexers moved to the top and the M6 tracks moved.
+The release's sign-off figures are listed below. The partition's last
+run is `fcu_clean_signoff` (its clean `make signoff` build). The top's
+figures are older: the routed top of `fcu_top_column_route`, before the
+clock multiplexers moved to the top and the M6 tracks moved; run
+`fcu_top_turn_hold` has later ones, which the README lists.
 
 ====================================  ========  ============  ==========================================
 Figure                                Limit     Release       Last run
 ====================================  ========  ============  ==========================================
-fcu_port setup, func SS               0 ps      release run   +4.5 ps (`fcu_port_chain_end`)
-fcu_port hold, both modes, FF         0 ps      release run   +0.7 ps (`fcu_port_chain_end`)
+fcu_port setup, func SS               0 ps      release run   +1.2 ps (`fcu_clean_signoff`)
+fcu_port hold, both modes, FF         0 ps      release run   +8.7 ps (`fcu_clean_signoff`)
 fcu_top setup, func SS                0 ps      release run   -238.5 ps, estimate (`fcu_top_column_route`)
 fcu_top hold, both modes, worst       0 ps      release run   -24.4 ps, estimate (`fcu_top_column_route`)
 flat timing, func SS setup            0 ps      release run   -238.5 ps, estimate (`fcu_top_column_route`)
@@ -461,7 +463,7 @@ flat timing, shift FF hold            0 ps      release run   -76.1 ps (`fcu_top
 Gray buses, worst bit                 600 ps    release run   197.2 ps (`fcu_top_column_route`)
 Gray buses, worst spread              200 ps    release run   29.7 ps (`fcu_top_column_route`)
 cell bus cycles through the top       16        release run   16 (`fcu_top_column_route`)
-sign-off verdict, fcu_port            PASS      release run   OPEN (`fcu_port_chain_end`)
+sign-off verdict, fcu_port            PASS      release run   PASS (`fcu_clean_signoff`)
 sign-off verdict, fcu_top             PASS      release run   OPEN (`fcu_top_column_route`)
 ====================================  ========  ============  ==========================================
 
