@@ -267,6 +267,23 @@ in mode func at SS and FF: setup -41.8 ps on 196 endpoints, hold -11.5
 ps on 32 endpoints, and 4 pins over the slew limit (worst `place4683/Y`,
 357.1 ps). The global route's estimate had setup at +14.5 ps.
 
+The ECO stage (threshold voltage swaps alone, no wire edit), each session
+on a new extraction of its input, from `build/fcu_top/reports/5_3_eco*.rpt`:
+
+==================  ==========================================  ===========================
+Session             Before                                      After the swaps
+==================  ==========================================  ===========================
+func, SS and FF     setup -41.8 ps (196), hold -11.5 ps (32),   182 swaps; hold -7.8 ps,
+                    4 slew pins                                 0 slew pins
+func, FF            hold -7.7 ps (4)                            4 swaps; hold +0.3 ps
+func, SS            setup -33.3 ps (93)                         2 swaps; setup -33.3 ps
+shift, SS and FF    hold -9.0 ps (1); `cfg_clk_out` +6.4 ps     1 swap; hold +0.7 ps
+==================  ==========================================  ===========================
+
+Hold and slew are met on the flow's extraction after the ECO; setup at SS
+misses by 33.3 ps on 93 endpoints, which the swaps did not mend. The
+command's extraction has not judged this database yet.
+
 Pictures: `runs/fcu_clean_signoff_routed.png` (the routed top, every
 layer), `runs/fcu_clean_signoff_grt_congestion.png` (the global route's
 congestion, written by the global route stage).
@@ -274,7 +291,8 @@ congestion, written by the global route stage).
 6 Not run, open and weaknesses
 ==============================
 
-When this record was last changed the run was in the top's ECO. Not run
+When this record was last changed the run was past the top's ECO, in its
+final stage. Not run
 on this build, and so not known for it: the command on the top (whole and
 with `--release`), the top's scan shift, the four-state reset simulation
 of the final netlists, the SLVT share, the supply feed point check, flat
@@ -288,8 +306,8 @@ Open, with what this run showed:
   (66 of 75). One attempt (an M6 region adjustment over the SRAM row,
   section 2) was rejected; no second or third attempt has been made.
 - Setup after the route: the global route's repair ended at +14.5 ps
-  against its 40 ps margin, and the route's extraction read -41.8 ps on
-  196 endpoints before the ECO's swaps.
+  against its 40 ps margin, the route's extraction read -41.8 ps on 196
+  endpoints before the ECO's swaps, and -33.3 ps on 93 after them (SS).
 - `cfg_clk_out` hold in mode `shift` at FF: -32.7 ps on the global
   route's estimate after its repair (-5.7 ps at sign-off in run
   `fcu_top_turn_hold`).
