@@ -63,6 +63,9 @@ fcu_clean_signoff      fcu_top     global        +14.5     0         +10.0   37 
 fcu_clean_signoff      fcu_top     routed,       -41.8     n/a       -11.5   37        75     5,341 um2 cells at
                                    extracted,    core_clk            fast                     global route,
                                    before ECO                                                 die 381.1 x 244.1 um
+fcu_clean_signoff      fcu_top     routed, ECO,  -33.3     n/a       +0.3    37        75     5,341 um2 cells at
+                                   flow's        core_clk            fast                     global route,
+                                   extraction                                                 die 381.1 x 244.1 um
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -117,6 +120,7 @@ empty `build/`, at commits d461cee and dd9001a (the partition's ECO stage
 changed after its first attempt failed; the stages before it were kept).
 Its partition row gives the command's whole run (SIGNOFF PASS at commit
 37c7323, also with `--release`). Its top rows give the flow's global
-route estimate and the ECO stage's reading of the route's extraction in
-mode func before its edits (the TNS was not printed); the top had not been
+route estimate and the ECO stage's readings of the route's extraction in
+mode func before and after its threshold voltage swaps (the TNS was not
+printed); the top had not been
 judged by the command when this table was last changed.
