@@ -291,13 +291,16 @@ congestion, written by the global route stage).
 6 Not run, open and weaknesses
 ==============================
 
-When this record was last changed the run was past the top's ECO, in its
-final stage. Not run
-on this build, and so not known for it: the command on the top (whole and
-with `--release`), the top's scan shift, the four-state reset simulation
-of the final netlists, the SLVT share, the supply feed point check, flat
-timing of the hierarchy, the Gray and clock reports, the summed IR drop
-and `make handoff`. The figures of run `fcu_top_turn_hold` stand for the
+The top's build ended at 18:39 UTC (`build_top` passed, 11,743 s). The
+own checks that read only the layouts then passed on this build: the
+four-state reset simulation of both final netlists (`reset_sim fcu_port:
+PASS`, `reset_sim fcu_top: PASS`), the SLVT share (0 of 39,040 cells at
+the top) and the supply feed points (the committed list equals the final
+grid's). When this record was last changed the command was running on the
+top beside its scan shift. Not run on this build, and so not known for
+it: the command's verdict on the top (whole and with `--release`), the
+top's scan shift, flat timing of the hierarchy, the Gray and clock
+reports, the summed IR drop and `make handoff`. The figures of run `fcu_top_turn_hold` stand for the
 top in the README and `signoff/pending` until those have run.
 
 Open, with what this run showed:

@@ -51,10 +51,12 @@ setup on the estimate with 37 overflow edges, and its detailed route at
 SRAM; the route's extraction read setup -41.8 ps and hold -11.5 ps in
 mode func before the ECO, and after its threshold voltage swaps setup
 -33.3 ps on 93 endpoints at SS, hold +0.3 ps at FF, `cfg_clk_out` +6.4
-ps in mode `shift` and no slew miss (the flow's extraction). The top has
-not been judged by the command on this build;
-nor have flat timing, the Gray and clock reports and the summed IR drop
-been run on it (run record `fcu_clean_signoff`). Open items stand in
+ps in mode `shift` and no slew miss (the flow's extraction). On its
+final netlists the four-state reset simulation, the SLVT share (0%) and
+the supply feed point check pass. The top has not been judged by the
+command on this build;
+nor have its scan shift, flat timing, the Gray and clock reports and
+the summed IR drop been run on it (run record `fcu_clean_signoff`). Open items stand in
 `signoff/pending`.
 
 ## Targets and results
