@@ -60,10 +60,18 @@ if step build_port make port-gds port-views PORT_VIEW_DB=6_final.odb; then
     port_built=1
     step_start signoff_fcu_port make signoff-port
     step_start scan_shift_fcu_port make port-scan-shift
-    background+=(signoff_fcu_port scan_shift_fcu_port)
+    background+=(scan_shift_fcu_port)
 fi
 if [ "$port_built" -eq 1 ] && step build_top make top-gds; then
     top_built=1
+fi
+# The top's check 'levels' reads the partition's run, which empties its
+# folder when it starts, so the top is judged once that run has ended.
+# Started together, the top read an empty folder and failed 'levels'.
+if [ "$port_built" -eq 1 ]; then
+    step_finish signoff_fcu_port
+fi
+if [ "$top_built" -eq 1 ]; then
     step_start signoff_fcu_top make signoff-top
     step_start scan_shift_fcu_top make top-scan-shift
     background+=(signoff_fcu_top scan_shift_fcu_top)
