@@ -251,7 +251,34 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_3_eco_slow.odb $(TOP)/5_3_eco_slow.spef flow/fcu_to
 	$(TOP_BACK_ENV) $(TOP_ECO_ENV) ECO_MODE=shift ECO_INPUT=5_3_eco_slow.odb ECO_OUTPUT=5_3_eco.odb \
 	    $(TOP_ECO) 2>&1 | tee $(TOP)/logs/5_3_eco.log
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/5_3_eco.odb
+# Probe, not a stage: the router's marker cluster at the bank 3 SRAM's
+# corner routed again after its nets' wires are removed (cluster_reroute.tcl)
+.PHONY: top-cluster-probe
+top-cluster-probe: $(TOP)/5_3_eco.odb flow/fcu_top/cluster_reroute.tcl
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_BACK_ENV) CLUSTER_INPUT=$< CLUSTER_OUTPUT=$(TOP)/probe_cluster.odb CLUSTER_AREA="190 134 222 153" \
+	    CLUSTER_GROW=1.0 CLUSTER_ITERATIONS=20 openroad -no_init -exit -threads 6 flow/fcu_top/cluster_reroute.tcl \
+	    2>&1 | tee $(TOP)/logs/probe_cluster.log
+
+.PHONY: top-skew-bad
+# The edit list reader fails on bad input: a move with a field missing and
+# an unbalanced line
+top-skew-bad: $(TOP)/5_3_eco.odb
+	! $(TOP_BACK_ENV) MOVE_INPUT=$< MOVE_LIST=tests/cases/skew_edits_bad.txt MOVE_OUTPUT=$(TOP)/skew_edits_bad.odb \
+	    MOVE_STAGE=skew_edits_bad openroad -no_init -exit -threads 1 flow/fcu_top/skew_route.tcl
+	test ! -e $(TOP)/skew_edits_bad.odb
+
+# Useful skew for the setup misses that the swaps leave: launching
+# registers move to an earlier leaf of their tree, and only the changed
+# clock nets are routed again (skew.tcl).
+$(TOP)/5_4_skew.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef flow/fcu_top/skew.tcl flow/fcu_top/skew_route.tcl \
+                     flow/fcu_top/vt_swaps.tcl flow/fcu_top/slew_report.tcl flow/fcu_top/scan_mode.tcl \
+                     $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_BACK_ENV) FCU_THREADS=$(TOP_ROUTE_THREADS) SKEW_INPUT=5_3_eco.odb SKEW_OUTPUT=5_4_skew.odb \
+	    openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/fcu_top/skew.tcl 2>&1 | tee $(TOP)/logs/5_4_skew.log
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/5_4_skew.odb
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/fcu_top/final.tcl $(TOP_BACK_TCL)
 	$(call top_back_stage,final,6_final)
