@@ -282,49 +282,144 @@ shift, SS and FF    hold -9.0 ps (1); `cfg_clk_out` +6.4 ps     1 swap; hold +0.
 
 Hold and slew are met on the flow's extraction after the ECO; setup at SS
 misses by 33.3 ps on 93 endpoints, which the swaps did not mend. The
-command's extraction has not judged this database yet.
+command's extraction read the same figure (section 6).
 
 Pictures: `runs/fcu_clean_signoff_routed.png` (the routed top, every
 layer), `runs/fcu_clean_signoff_grt_congestion.png` (the global route's
 congestion, written by the global route stage).
 
-6 Not run, open and weaknesses
-==============================
+6 The command and the own checks on the top
+===========================================
 
-The top's build ended at 18:39 UTC (`build_top` passed, 11,743 s). The
-own checks that read only the layouts then passed on this build: the
-four-state reset simulation of both final netlists (`reset_sim fcu_port:
-PASS`, `reset_sim fcu_top: PASS`), the SLVT share (0 of 39,040 cells at
-the top) and the supply feed points (the committed list equals the final
-grid's). When this record was last changed the command was running on the
-top beside its scan shift. Not run on this build, and so not known for
-it: the command's verdict on the top (whole and with `--release`), the
-top's scan shift, flat timing of the hierarchy, the Gray and clock
-reports, the summed IR drop and `make handoff`. The figures of run `fcu_top_turn_hold` stand for the
-top in the README and `signoff/pending` until those have run.
+The next session brought the clone to commit 5cd4452 (documents only since
+dd9001a, so no stage was built again) and ran `make signoff` in the same
+build folder from 19:23 UTC on 2026-12-22. Its summary
+(`build/make_signoff2.log`): 11 passed, 3 failed.
+
+======================  ========================================================
+Step                    Outcome
+======================  ========================================================
+build_port, build_top   pass, nothing built again
+reset_sim_final         pass: `reset_sim fcu_port: PASS`, `reset_sim fcu_top: PASS`
+slvt_share              pass: 0 of 39,040 cells at the top
+top_sources             pass
+signoff_fcu_port        SIGNOFF PASS fcu_port: 27 passed
+scan_shift_fcu_port     pass: 4 chains, 5,357 registers
+signoff_fcu_top         SIGNOFF FAIL (below)
+scan_shift_fcu_top      pass: `scan_shift: PASS, 47392 registers`
+flat_timing             FAIL (below)
+gray_report             pass: 64 buses (`runs/fcu_clean_signoff_gray_report.rst`)
+clock_report            FAIL: core_clk (below)
+ir_sum                  pass: 0.369% + 1.693% = 2.062% against 2.5%
+handoff                 pass: every view of both levels in `build/handoff`
+======================  ========================================================
+
+The command on the top::
+
+   SIGNOFF FAIL fcu_top (not signed off): 20 passed; failed: ir, drc,
+   clocks, electrical, levels, record; open: routing, lvs, slack
+
+- `ir`, `drc`, `clocks` and `electrical` failed only on their pending rows
+  (`nothing fails under the pending row ...: remove the row`): their
+  checks pass on this layout. Static drop 1.693% (11.85 mV), the kit's
+  deck without a judged marker on its 195 windows, clock slew 50.6 ps,
+  port skew 45.4 ps, and no slew or capacitance pin over its limit.
+- `levels`: `fcu_port: no run of its own has judged this GDS`. The
+  partition's run, on the same GDS (SHA-256 9d65b3f8...), passed, but
+  `make signoff` started both runs together and the partition's run
+  empties its folder when it starts. Commit 537fa2f judges the top after
+  the partition's run has ended.
+- `record`: power 108.12 mW against 225.82 recorded, setup -33.3 ps
+  against +2.4 ps, both from run `fcu_top_turn_hold`.
+- `routing`: 20 of 24 items fail, all on the 75 router markers: 29 shorts
+  (M2 10, M4 9, M3 5, M6 5 of the rule rows), end-of-line and spacing
+  misses on M3 to M6, two cut spacing misses. All but the two M3 shorts
+  to VDD at x 136.5 and 217.5 um lie at x 195.8 to 197.1 um, y 140.9 to
+  147.9 um, the upper pin-side corner of the bank 3 SRAM, or at bank 4's
+  corner (x 211.1 um).
+- `lvs`: 19 shorts, all at those markers, one of them to VDD (`_05005_`,
+  `_10690_`).
+- `slack`: setup at SS -33.3 ps on 92 of 13,708 endpoints (TNS -797.2
+  ps). Hold is met in both modes: +0.29 ps at FF, the worst of both
+  modes. Every other corner and mode meets setup (func FF +157.3 ps,
+  shift SS +194.1 ps).
+- Passing with figures: power 108.1 mW at TT (macros 92.3 mW), 39,040
+  placed cells, 26,872 synthesized, cell area 5,012.5 um2, wire 533,690
+  um, core_clk latency 514 ps at SS (shift), 4,540 registers.
+
+The 92 setup misses all start at two registers on one leaf of the top's
+core_clk tree, `g_ingress[8].u_ingress.head_valid_q` (66) and
+`g_ingress[9].u_ingress.head_bank_q[0]` (26), and end in ingresses 0, 2,
+12 and 13 and bank 1. The leaf `clkbuf_leaf_350` is reached at 619 ps, the
+capturing registers at 440 to 520 ps (SS); the data paths are LVT
+throughout, and both registers have over 110 ps of setup slack at their
+own inputs. The tree's 1_1 branch runs 60 to 65 ps a stage through two
+loaded BUFx12 (18.7 and 23.8 fF) where the 1_0 branch takes 35. Run
+`fcu_top_skew_probe` records what was tried on these paths.
+
+Flat timing of both final netlists on the command's extraction
+(`build/flat/*/summary.rpt`):
+
+==============  ============================================================
+Session         Result
+==============  ============================================================
+func, SS        core_clk setup -33.3 ps on 92 endpoints, the same paths as
+                the command's; every lane clock and cfg_clk met
+func, FF        core_clk hold -3.8 ps on 26 endpoints, all from a
+                partition's update queue outputs into the top's ingress
+                registers (`u_port_5` `out_data[21]` to `g_ingress[11]`
+                `skid_q[21]`)
+shift, SS       met
+shift, FF       test_clk hold -29.3 ps on 184 endpoints, inside the
+                partitions: a lane's read pointer register `rd_gray_q` (core
+                tree) to the first stage `meta_q` of its synchronizer (lane
+                tree), which is on no scan chain (-54.4 ps on 164 in run
+                `fcu_top_turn_hold`)
+==============  ============================================================
+
+The func FF hold misses come from the partition's fast view: on the worst
+path the view's clock-to-output arc is 167.6 ps, and the same path flat
+takes 156.8 ps from the same clock pin arrival (193.7 ps), so the top read
++6.2 ps of hold where flat timing reads -3.8 ps. The view was written with
+40 ps of transition at the partition's clock pins; the top's tree delivers
+about 19 ps there at FF (`clkrow_east_south`, 19.1 ps). Writing each
+corner's view with the transition that the top delivers at that corner is
+the fix at the cause; it changes the views that every top stage reads, so
+it needs the whole top again and was not run. Commit df16a5b holds the
+paths from partition pins to 12 ps of hold in a stage after the ECO
+(threshold voltage swaps alone).
+
+The clock report (flat, func, SS): core_clk over 28,604 sinks 492.8 to
+625.2 ps, mean 539.8 ps, skew 132.4 ps against 100 ps and a latency limit
+of 600 ps; inside the partitions up to 202.6 ps of it. Every lane clock
+passes (skew 3.6 to 7.1 ps, latency up to 249.6 ps against 350 ps) and
+cfg_clk too (4.1 ps, 331.9 ps). The top register that the global route
+stage's table showed at 58.7 ps is `u_cfg_clk_divider.divided_q`, the
+cfg_clk divider's register, which the report counts as a clock generator
+and leaves out of the skew (52.6 ps).
+
+7 Open and weaknesses
+=====================
 
 Open, with what this run showed:
 
 - The router's markers at the upper pin-side corner of the bank 3 SRAM
-  (66 of 75). One attempt (an M6 region adjustment over the SRAM row,
-  section 2) was rejected; no second or third attempt has been made.
-- Setup after the route: the global route's repair ended at +14.5 ps
-  against its 40 ps margin, the route's extraction read -41.8 ps on 196
-  endpoints before the ECO's swaps, and -33.3 ps on 93 after them (SS).
-- `cfg_clk_out` hold in mode `shift` at FF: -32.7 ps on the global
-  route's estimate after its repair (-5.7 ps at sign-off in run
-  `fcu_top_turn_hold`).
+  (66 of 75), and the 19 shorts that LVS finds there. Attempts: an M6
+  region adjustment over the SRAM row (section 2, rejected) and a
+  reroute of the cluster's nets (run `fcu_top_skew_probe`, rejected).
+- Setup at SS, -33.3 ps on 92 endpoints (section 6). Attempts: the ECO's
+  threshold voltage swaps (2 swaps, no gain) and the clock pin and leaf
+  moves of run `fcu_top_skew_probe`.
+- Flat hold at FF in mode shift, -29.3 ps on the lane Gray pointer paths
+  into synchronizer first stages, and core_clk's flat skew (132.4 ps) and
+  latency (625.2 ps).
+- Flat hold at FF in mode func from the partitions' outputs (-3.8 ps), at
+  its cause the partition's fast view.
 - The partition's setup margin is 1.2 ps, on the `upd_ready_1` input path
   behind two hold buffers; why it lost 24.9 ps against the previous
   layout was not traced.
-- One top register reads core_clk at 58.7 ps where the top's registers
-  average 551.3 ps (the global route stage's clock table); it was not
-  identified.
 
 Weaknesses: the partition ECO's route after a DRT-1231 (removing every
 wire of the cell's nets, the scan enable's among them) did not converge
 in this run; the ECO now avoids the route for a slew miss alone, but a
-hold repair would still take that path. The first partition judgement
-failed `record` because the recorded figures came from another layout;
-the top's record will fail in the same way on its first judgement of this
-layout, since its figures cannot be recorded before that run.
+hold repair would still take that path.
