@@ -13,9 +13,8 @@ The plan was reviewed twice before design work, each time from the
 requirements and the plan alone, by reviewers who had no part in it. Each
 finding below gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. A testbench run is named
-as `bench:TEST` (partition) or `top:TEST` (top), after its `+test` argument. A
-cover marked "not run" is a check of the routed top, which has not been
-built yet.
+as `bench:TEST` (partition) or `top:TEST` (top), after its `+test` argument.
+A run named in a cover has its record in `runs/`.
 
 1.1 First review
 ----------------
@@ -43,11 +42,13 @@ R6    partition port budgets use the whole        serious   650 ps cell bus budg
       boundary cycle, so the flat path fails                arrival, 560 ps lane data at the pin    hop u_port_3 to u_port_4 has
                                                                                                     +470.1 ps (ideal clocks)
 R7    the spine cannot carry its horizontal       serious   spine about 70 um high                  top global route, run
-      wires at 50 um                                                                                fcu_top_route: M2 to M5 keep 5
-                                                                                                    overflow in all; 4,312 remain
-                                                                                                    on M6 and M7 (open)
-R8    the IR split does not follow the SRAM       serious   0.5% partition and 2.0% top, dense      signoff ir: partition 0.357%;
-      power                                       estimate  feed points over the SRAM row           the top not run
+      wires at 50 um                                                                                fcu_clean_signoff: 37 overflow
+                                                                                                    edges (M4 18, M6 13); detailed
+                                                                                                    route 75 markers at the bank 3
+                                                                                                    and 4 SRAM corners (open)
+R8    the IR split does not follow the SRAM       serious   0.5% partition and 2.0% top, dense      signoff ir, run
+      power                                       estimate  feed points over the SRAM row           fcu_clean_signoff: partition
+                                                                                                    0.369%, top 1.693%, sum 2.062%
 R9    a gated valid flop repeats the last cell    minor     valid flop clocked every cycle, only    bench:cells
                                                             the payload gated
 R10   a register write to the local state         minor     the write replaces the profile fields   top:depth
@@ -55,10 +56,10 @@ R10   a register write to the local state         minor     the write replaces t
 R11   the merge-state port has no free cycle      minor     write back changed words only, re-send  top:sweep (with register reads)
                                                             marks in a register
 R12   a token interval below 39 sends too fast    minor     interval clamped at 39                  top:registers, bench:workload
-R13   `cfg_clk` leaves arrive about 170 ps        minor     hold delay budgeted on the few          hold at FF in a one-corner
-      before the `core_clk` leaves                          registered crossing bits                session, run fcu_top_route (85
-                                                                                                    endpoints, 517 buffers); flat
-                                                                                                    timing not run
+R13   `cfg_clk` leaves arrive about 170 ps        minor     hold delay budgeted on the few          hold at FF in one-corner
+      before the `core_clk` leaves                          registered crossing bits                sessions; run fcu_clean_signoff:
+                                                                                                    signoff slack met, flat timing
+                                                                                                    at FF cfg_clk +13.1 ps
 R14   the partition outline was given two ways    minor     one outline from the first synthesis    floorplan check in CI
 R15   the lane clock budget had no margin         minor     280 ps partition tree with the          clock script on the flat
                                                             multiplexer                             hierarchy before routing:

@@ -416,9 +416,10 @@ straps every 1.08 um over its M4 rails and M7 straps of 0.288 um every
 across the whole die. With M8 at 15 um and the core's M7 straps alone,
 the SRAM current ran up to 7.5 um along M7 to the next M8 strap, and the
 drop reached 3.10% at the state SRAMs (run fcu_top_turn_hold). The
-command's IR scripts on that routed design with the new grid give 1.55%
-on VDD and 1.67% on VSS, worst in the west margin; this is an estimate
-until a design routed on the new grid is signed off.
+command's IR scripts on that routed design with the new grid gave 1.55%
+on VDD and 1.67% on VSS, worst in the west margin. The clean run routed on
+the new grid (run fcu_clean_signoff) reads 1.693% at the top in the
+command's ir check, and 2.062% summed with the partition's 0.369%.
 
 7.9 Clock trees
 ---------------

@@ -372,9 +372,10 @@ func, FF        core_clk hold -3.8 ps on 26 endpoints, all from a
 shift, SS       met
 shift, FF       test_clk hold -29.3 ps on 184 endpoints, inside the
                 partitions: a lane's read pointer register `rd_gray_q` (core
-                tree) to the first stage `meta_q` of its synchronizer (lane
-                tree), which is on no scan chain (-54.4 ps on 164 in run
-                `fcu_top_turn_hold`)
+                tree) to the D pin of the first stage `meta_q` of its
+                synchronizer (lane tree), a scan flop whose scan enable
+                selects its scan input in this mode (-54.4 ps on 164 in
+                run `fcu_top_turn_hold`)
 ==============  ============================================================
 
 The func FF hold misses come from the partition's fast view: on the worst
