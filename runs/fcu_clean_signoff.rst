@@ -399,7 +399,45 @@ stage's table showed at 58.7 ps is `u_cfg_clk_divider.divided_q`, the
 cfg_clk divider's register, which the report counts as a clock generator
 and leaves out of the skew (52.6 ps).
 
-7 Open and weaknesses
+7 The stage after the ECO, and the last judgement
+=================================================
+
+Commit df16a5b adds the top's stage `5_4_skew` after the ECO (hold at the
+partitions' outputs, section 6; its clock pin moves are off) and makes
+`make signoff` judge the top after the partition's run has ended (commit
+537fa2f). The clone was brought to df16a5b and `make signoff` run again in
+the same folder from 21:37 UTC; before the top's judgement started, the
+clone was brought to 801d606, which changes `signoff/pending` and the
+documents alone. The stages of both levels up to the top's ECO were kept,
+since their inputs were unchanged.
+
+- `build_top` (376 s): the extraction of `5_3_eco.odb`, the stage
+  `5_4_skew`, the fill and final database, and the GDS. The stage's
+  session, with both corners loaded, read 5 paths from partition pins
+  under 12 ps of hold (10.7 to 11.9 ps) and swapped one cell on each to
+  RVT (+0.9 to +3.9 ps each), with no route. That session reads these
+  paths better than one with the fast corner alone: `u_port_5` to
+  `g_ingress[11]` `skid_q[21]` 10.7 ps there, 6.2 ps with FF alone on the
+  same extraction.
+- The partition: SIGNOFF PASS again (27 checks, 1,028 s); scan shift
+  passes.
+- The top::
+
+     SIGNOFF FAIL fcu_top (not signed off): 25 passed; failed: record;
+     open: routing, lvs, slack
+
+  `levels` now passes. `ir`, `drc`, `clocks` and `electrical` pass with
+  no pending row. `record` fails on setup alone (-33.3 ps against +2.4 ps
+  recorded from run `fcu_top_turn_hold`); `runs/signoff.csv` now holds
+  this judgement's figures, and the top was not judged again after that.
+  Routing, LVS and setup are as in section 6: 75 markers, 19 shorts,
+  -33.3 ps on 92 endpoints; hold +0.29 ps at FF.
+- Power 225.49 mW at TT: with the partition's run present, each of the
+  eight copies counts with that run's power (14.67 mW); the judgement at
+  commit 5cd4452, which started beside the partition's run, read 108.12
+  mW for the top alone. Static drop at the top 1.770% (1.693% then).
+
+8 Open and weaknesses
 =====================
 
 Open, with what this run showed:

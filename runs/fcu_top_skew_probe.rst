@@ -18,7 +18,8 @@ the ECO's output, whose `6_final.odb` the command judged at commit
   `move_limit` 20), in three successive versions, and its route session
   `skew_route.tcl`, 8 threads.
 - Marker cluster: `flow/fcu_top/cluster_reroute.tcl` (`make
-  top-cluster-probe`), 6 threads.
+  top-cluster-probe`), 6 threads, and `flow/fcu_top/marker_repair.tcl`.
+- Flat timing of mode shift with a changed `scripts/flat_timing.tcl`.
 
 2 Setup at SS: -33.3 ps on 92 endpoints
 =======================================
@@ -55,10 +56,25 @@ of the whole database with the moved nets unrouted, 10 iterations, on
 the version whose moves were `head_valid_q` to `clknet_leaf_324`, 38.9 um,
 and `head_bank_q[0]` with two registers to `clknet_leaf_353`) raised the
 router's markers from 75 to 225 in its first iteration; the next ones
-read 117, 105, 101, 93 and 85, about 3.5 minutes each. The
-first iteration alone took 8.5 minutes. The moves are therefore off in the
-flow (`move_limit 0` in `skew.tcl`): a stage that routes for an hour and
-ends with more markers than its input gains nothing at sign-off.
+read 117, 105, 101, 93, 85, then 32 and 18 after the two "stubborn
+tiles" iterations, and 18 at the end (73 minutes, 8 threads). The route
+laid 313 untouched nets again and lost none. On its own extraction
+(sessions of one corner, the command's SDC) that database read:
+
+==============  =====================================  ====================
+Mode, corner    Setup                                  Hold
+==============  =====================================  ====================
+func, SS        -56.1 ps on 335 endpoints              +0.4 ps
+func, FF        +157.3 ps                              -15.6 ps on 8
+shift, SS       +194.1 ps                              +0.4 ps
+shift, FF       +344.0 ps                              -15.6 ps on 8
+==============  =====================================  ====================
+
+The rerouted neighbours cost more setup than the moves gained, and hold at
+FF broke. The moves are therefore off in the flow (`move_limit 0` in
+`skew.tcl`). What the route showed is that the router's later
+iterations, given ripped-up nets in the congested corner, cleared most of
+the bank 3 cluster (75 to 18 markers).
 
 Third attempt, in the same session: the leaf buffer `clkbuf_leaf_350`
 with all its 12 registers moves to an earlier net above the leaves. The
@@ -93,7 +109,33 @@ minutes); the probe was stopped 3 minutes into the second. Like the
 iterations), a reroute in the congested corner starts far above where it
 began and does not come back within a session.
 
-5 Not run
+5 More router iterations alone
+==============================
+
+Third attempt at the cluster: the detailed router run again on the
+routed database with no net edited (`flow/fcu_top/marker_repair.tcl`, 6
+to 8 threads). Its first four iterations (three optimization iterations
+and one "guides tiles" iteration) read 75 markers each, in 35 minutes; the
+probe was stopped in its first "stubborn tiles" iteration, the kind that
+cut the markers in the route of section 2. A second probe of five
+iterations was started and had not ended when this record was written.
+With no net ripped up, the router does not work the cluster again.
+
+6 Scan flops' data inputs in mode shift
+=======================================
+
+Every flat hold miss of mode shift (-29.3 ps at FF on 184 endpoints) is a
+D pin check of a scan flop whose SE is held at 1 in that mode, so that D
+reaches no register: the kit's Liberty puts no condition on those checks.
+A change to the flat timing script that leaves them out, for each scan
+flop whose SE pin the timer's constant propagation shows at 1, was tried
+on the clean run's hand-off netlists and extraction. Its first version
+found all 47,392 scan flops with SE at 1 and then stopped on a partition
+boundary left with no timed path (`spine out of u_port_0`); its second
+version, which checks each boundary before the D checks go, had printed
+nothing after 45 minutes and was stopped. The script was not changed.
+
+7 Not run
 =========
 
 - A route of the moves with the nearer leaf for `head_valid_q` (11 um)

@@ -68,9 +68,9 @@ fcu_clean_signoff      fcu_top     routed, ECO,  -33.3     n/a       +0.3    37 
                                    extraction                                                 die 381.1 x 244.1 um
 fcu_clean_signoff      fcu_top     routed, ECO,  -33.3     -797.2    +0.3    37        75     5,013 um2 cells,
                                    sign-off      core_clk            fast                     die 381.1 x 244.1 um
-fcu_top_skew_probe     fcu_top     routed,       -9.7      n/a       +0.7    n/a       85     probe: clock pin
-                                   moves on      core_clk            fast                     moves, 6 of 10
-                                   estimates                                                  route iterations
+fcu_top_skew_probe     fcu_top     routed,       -56.1     n/a       -15.6   n/a       18     probe: clock pin
+                                   moves,        core_clk            fast                     moves, route of
+                                   extracted                                                  10 iterations
 fcu_top_skew_probe     fcu_top     cluster       n/a       n/a       n/a     n/a       7,359  probe: 760 nets
                                    reroute                                                    routed again, 1
                                                                                               iteration
@@ -133,10 +133,13 @@ mode func before and after its threshold voltage swaps (the TNS was not
 printed); the top had not been
 judged by the command when this table was last changed. Its sign-off row
 is the command's whole run on the top in `make signoff` at commit 5cd4452
-(same build): SIGNOFF FAIL, open on routing, LVS and setup.
+(same build): SIGNOFF FAIL, open on routing, LVS and setup. Its last
+judgement, at commit 801d606 after the stage `5_4_skew` of commit df16a5b
+(5 threshold voltage swaps), read the same slack, markers and shorts, with
+`levels` passing and only `record` failing besides.
 
 Run `fcu_top_skew_probe` holds probes on that routed top: clock pin moves
-for the setup misses (their slack on estimates, and the router's markers
-after 6 of the 10 iterations of their route) and a reroute of the bank 3
-marker cluster (markers after its first iteration). Neither went into the
-flow.
+for the setup misses (the flow's extraction of their routed database, one
+corner a session, and the router's markers after the 10 iterations of
+their route) and a reroute of the bank 3 marker cluster (markers after its
+first iteration). Neither went into the flow.
