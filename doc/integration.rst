@@ -183,16 +183,14 @@ SRAM models (section 10) and are estimates.
 ============================  =======  ============  ==================================
 Figure                        Limit    Release       Last run
 ============================  =======  ============  ==================================
-fcu_port power                         release run   14.72 mW (`fcu_port_chain_end`)
-fcu_top power (all of it)              release run   223.7 mW, estimate
-                                                     (`fcu_top_column_route`)
-fcu_port static drop          0.5%     release run   0.358% (`fcu_port_chain_end`)
-fcu_top static drop, VSS      2.0%     release run   1.80%, estimate
-                                                     (`fcu_top_column_route`)
-fcu_top static drop, VDD      2.0%     release run   1.69%, estimate
-                                                     (`fcu_top_column_route`)
-summed drop                   2.5%     release run   2.157%, estimate
-                                                     (`fcu_top_column_route`)
+fcu_port power                         release run   14.67 mW (`fcu_clean_signoff`)
+fcu_top power (all of it)              release run   225.49 mW, estimate
+                                                     (`fcu_clean_signoff`)
+fcu_port static drop          0.5%     release run   0.369% (`fcu_clean_signoff`)
+fcu_top static drop           2.0%     release run   1.770%, worst of VDD and VSS,
+                                                     estimate (`fcu_clean_signoff`)
+summed drop                   2.5%     release run   2.139%, estimate
+                                                     (`fcu_clean_signoff`)
 ============================  =======  ============  ==================================
 
 5 Clocks
@@ -444,27 +442,28 @@ an estimate:
 11 Sign-off figures
 ===================
 
-The release's sign-off figures are listed below. The partition's last
-run is `fcu_clean_signoff` (its clean `make signoff` build). The top's
-figures are older: the routed top of `fcu_top_column_route`, before the
-clock multiplexers moved to the top and the M6 tracks moved; run
-`fcu_top_turn_hold` has later ones, which the README lists.
+The release's sign-off figures are listed below. Both levels' last run is
+`fcu_clean_signoff` (its clean `make signoff` build, last judged at
+commit 801d606); the flat rows come from its judgement at commit 5cd4452
+on the same layout less five threshold voltage swaps.
 
 ====================================  ========  ============  ==========================================
 Figure                                Limit     Release       Last run
 ====================================  ========  ============  ==========================================
 fcu_port setup, func SS               0 ps      release run   +1.2 ps (`fcu_clean_signoff`)
 fcu_port hold, both modes, FF         0 ps      release run   +8.7 ps (`fcu_clean_signoff`)
-fcu_top setup, func SS                0 ps      release run   -238.5 ps, estimate (`fcu_top_column_route`)
-fcu_top hold, both modes, worst       0 ps      release run   -24.4 ps, estimate (`fcu_top_column_route`)
-flat timing, func SS setup            0 ps      release run   -238.5 ps, estimate (`fcu_top_column_route`)
-flat timing, func FF hold             0 ps      release run   -22.6 ps, estimate (`fcu_top_column_route`)
-flat timing, shift FF hold            0 ps      release run   -76.1 ps (`fcu_top_column_route`)
-Gray buses, worst bit                 600 ps    release run   197.2 ps (`fcu_top_column_route`)
-Gray buses, worst spread              200 ps    release run   29.7 ps (`fcu_top_column_route`)
-cell bus cycles through the top       16        release run   16 (`fcu_top_column_route`)
+fcu_top setup, func SS                0 ps      release run   -33.3 ps on 92 endpoints
+                                                              (`fcu_clean_signoff`)
+fcu_top hold, both modes, worst       0 ps      release run   +0.29 ps at FF (`fcu_clean_signoff`)
+flat timing, func SS setup            0 ps      release run   -33.3 ps (`fcu_clean_signoff`)
+flat timing, func FF hold             0 ps      release run   -3.8 ps (`fcu_clean_signoff`)
+flat timing, shift FF hold            0 ps      release run   -29.3 ps (`fcu_clean_signoff`)
+Gray buses                            600 ps,   release run   64 pass (`fcu_clean_signoff`)
+                                      200 ps
+cell bus cycles through the top       16        release run   16 (`fcu_clean_signoff`)
 sign-off verdict, fcu_port            PASS      release run   PASS (`fcu_clean_signoff`)
-sign-off verdict, fcu_top             PASS      release run   OPEN (`fcu_top_column_route`)
+sign-off verdict, fcu_top             PASS      release run   FAIL, open on routing, LVS and
+                                                              setup (`fcu_clean_signoff`)
 ====================================  ========  ============  ==========================================
 
 The per-bus Gray report (64 buses, worst bit, spread and verdict of each) is

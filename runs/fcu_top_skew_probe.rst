@@ -2,9 +2,9 @@
 .. fcu_top_skew_probe.rst  probes on the clean run's routed top
 .. ============================================================================
 
-=============================================================
+==============================================================
 Setup by useful skew, and the bank 3 marker cluster, on probes
-=============================================================
+==============================================================
 
 1 Runs
 ======
