@@ -260,6 +260,14 @@ top-cluster-probe: $(TOP)/5_3_eco.odb flow/fcu_top/cluster_reroute.tcl
 	    CLUSTER_GROW=1.0 CLUSTER_ITERATIONS=20 openroad -no_init -exit -threads 6 flow/fcu_top/cluster_reroute.tcl \
 	    2>&1 | tee $(TOP)/logs/probe_cluster.log
 
+# Probe, not a stage: the detailed router run again on the routed top with
+# no net edited, five iterations (marker_repair.tcl)
+.PHONY: top-marker-probe
+top-marker-probe: $(TOP)/5_3_eco.odb flow/fcu_top/marker_repair.tcl
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_BACK_ENV) REPAIR_INPUT=$< REPAIR_OUTPUT=$(TOP)/probe_repair.odb REPAIR_ITERATIONS=5 \
+	    openroad -no_init -exit -threads 6 flow/fcu_top/marker_repair.tcl 2>&1 | tee $(TOP)/logs/probe_repair.log
+
 .PHONY: top-skew-bad
 # The edit list reader fails on bad input: a move with a field missing and
 # an unbalanced line
@@ -278,7 +286,15 @@ $(TOP)/5_4_skew.odb: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef flow/fcu_top/skew.tc
 	$(TOP_BACK_ENV) FCU_THREADS=$(TOP_ROUTE_THREADS) SKEW_INPUT=5_3_eco.odb SKEW_OUTPUT=5_4_skew.odb \
 	    openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/fcu_top/skew.tcl 2>&1 | tee $(TOP)/logs/5_4_skew.log
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/5_4_skew.odb
+# More router iterations on the routed database, for the markers that the
+# route left (marker_repair.tcl)
+$(TOP)/5_5_repair.odb: $(TOP)/5_4_skew.odb flow/fcu_top/marker_repair.tcl $(TOP_TCL)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_BACK_ENV) REPAIR_STAGE=1 REPAIR_INPUT=$(TOP)/5_4_skew.odb REPAIR_OUTPUT=$(TOP)/5_5_repair.odb \
+	    REPAIR_ITERATIONS=5 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/fcu_top/marker_repair.tcl \
+	    2>&1 | tee $(TOP)/logs/5_5_repair.log
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/5_5_repair.odb
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/fcu_top/final.tcl $(TOP_BACK_TCL)
 	$(call top_back_stage,final,6_final)
