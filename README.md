@@ -17,7 +17,7 @@ register port).
 
 ![fcu_top routed](doc/fcu_top_routed.png)
 
-The top of run `fcu_top_turn_hold`, 381.1 by 244.1 um, routed: the
+The top of run `fcu_clean_signoff`, 381.1 by 244.1 um, routed: the
 eight partitions in two rows, the north row R0 and the south row R180, the
 spine between them with the ten SRAMs in one row and the top's own logic,
 the cell bus port buffers in the 10.8 um west margin and the bus turn
@@ -27,94 +27,94 @@ buffers in the 12 um east column at the spine's height.
 stands in this repository.** The RTL is frozen and both testbenches pass,
 with coverage and mutants above their bars at both levels.
 
-The partition `fcu_port` is signed off from a clean checkout. In run
-`fcu_clean_signoff`, `make signoff` rebuilt it into an empty `build/`
-from commit d461cee (its stages up to the detailed route) and commit
-dd9001a (its ECO and every later stage; the two commits give the earlier
-stages the same inputs). The command gave SIGNOFF PASS (27 checks) on its
-final database and GDS at commit 37c7323, which records that run's
-figures, and SIGNOFF PASS with `--release` on the same build; scan shift
-passes through its 4 chains. Its first judgement, at commit dd9001a,
-failed the `record` check alone, against the previous layout's figures.
+Every figure below comes from one build from a clean checkout, run
+`fcu_clean_signoff`: `make signoff` into an empty `build/` at commits
+d461cee and dd9001a built both levels; `make signoff` at commit 5cd4452
+judged them in the same folder, and at commit df16a5b (brought to 801d606
+before the top was judged, in documents and `signoff/pending` alone) it
+built the top's stage after the ECO again and judged both levels once
+more. The partition is signed off: SIGNOFF PASS (27 checks), also with
+`--release`, and its scan shift passes. The top is not: SIGNOFF FAIL, 25
+checks passed, open on three, each in `signoff/pending` with its attempts:
 
-The top `fcu_top` was last judged whole in run `fcu_top_turn_hold`
-(commit 15f99b1, working build): SIGNOFF FAIL, with setup met on the
-command's extraction and misses in hold (2.0 ps on one endpoint,
-`cfg_clk_out` 5.7 ps in mode `shift`), slew at 51 pins, routing and LVS
-at the router's 51 markers, one DRC marker, static drop (3.10% against
-2%) and clock slew at 4 pins; flat timing of the hierarchy missed in
-every session. Its rows below are from that run. The top of the clean run
-(on commits d461cee and dd9001a, with the fixes of commits b4c5a2b to
-3ae842c that no earlier top had) reached its global route at +14.5 ps of
-setup on the estimate with 37 overflow edges, and its detailed route at
-75 router markers, 66 of them at the upper pin-side corner of the bank 3
-SRAM; the route's extraction read setup -41.8 ps and hold -11.5 ps in
-mode func before the ECO, and after its threshold voltage swaps setup
--33.3 ps on 93 endpoints at SS, hold +0.3 ps at FF, `cfg_clk_out` +6.4
-ps in mode `shift` and no slew miss (the flow's extraction). On its
-final netlists the four-state reset simulation, the SLVT share (0%) and
-the supply feed point check pass. The top has not been judged by the
-command on this build;
-nor have its scan shift, flat timing, the Gray and clock reports and
-the summed IR drop been run on it (run record `fcu_clean_signoff`). Open items stand in
-`signoff/pending`.
+- routing and LVS: 75 router markers, all but two at the upper pin-side
+  corner of the bank 3 SRAM or at bank 4's, and 19 shorts there;
+- slack: setup at SS -33.3 ps on 92 endpoints, launched by two registers
+  on one late leaf of the top's core_clk tree; hold is met.
+
+Its `record` check failed too, on setup against the figure recorded from
+an earlier layout; `runs/signoff.csv` now holds this layout's figures, and
+the top has not been judged again since.
+
+Of the project's own checks on the same build, scan shift of both levels,
+the four-state reset simulation, the SLVT share, the Gray report, the
+summed IR drop (2.139%) and the hand-off pass; flat timing of the
+hierarchy and the flat clock report fail (core_clk skew 132.4 ps against
+100 ps).
+
+Since that build, commit 264f92f adds a stage of five more router
+iterations after the top's ECO (`5_5_repair`). On a probe of the same
+routed top it took the markers from 75 to 27 with setup and hold unchanged
+within 0.2 ps (run record `fcu_top_skew_probe`); no `make signoff` has run
+with it yet, so no figure below comes from it.
+
+Release 1.0 waits for a `make signoff` run whose misses each have three
+recorded attempts: the markers and the top's setup have them, but flat
+timing (both of its misses), the flat core_clk skew and the global route's
+37 overflow edges do not yet.
 
 ## Targets and results
 
 Each figure names the run that made it. Timing is at the slow corner (SS,
 0.63 V, 100 C) unless a fast-corner (FF) figure is named, with the 5% derate
-and the uncertainties of the specification. The partition's figures are
-the `signoff` command's, on its own extraction, from the clean run
-`fcu_clean_signoff`; the top's rows are from run `fcu_top_turn_hold`, whose
-partition was an earlier layout of the same RTL. The top's are the flow's,
-on the global route's estimate, or the command's on the final database of
-the ECO, as the table says.
+and the uncertainties of the specification. The levels' figures are the
+`signoff` command's, on its own extraction, and the flat figures the
+project's scripts' on that extraction, all from run `fcu_clean_signoff`
+(its final judgement at commit 801d606 of the build of commits d461cee,
+dd9001a and df16a5b), except where a row names another run or commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; SIGNOFF PASS with `--release` | `fcu_clean_signoff`, commit 37c7323 (build of d461cee and dd9001a) |
+| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; SIGNOFF PASS with `--release` | `fcu_clean_signoff`, commits 37c7323 and 801d606 |
 | `fcu_port` setup and hold, routed | met in both modes at SS, TT and FF | setup +1.2 ps (func, SS); hold +8.7 ps (func and shift, FF) | same |
 | `fcu_port` slew, capacitance | Liberty and SDC | worst slew 281.2 ps against 320 ps; capacitance met | same |
 | `fcu_port` routing, DRC and LVS | no marker | 0 router markers, 0 DRC markers outside the stock rules, LVS passes | same |
 | `fcu_port` static IR drop | 0.5% share of 2.5% | 0.369% | same |
 | `fcu_port` clock trees | core 250 ps, lane 280 ps from the pin | core_clk mean 189.2 ps, skew 96.2 ps; lanes 104.0 to 113.8 ps mean | same |
 | `fcu_port` cells and outline | about 24,000; at most 6,650 um2 | 24,493 synthesized; 4,259.4 um2 of cells; die 6,644.4 um2 | same |
-| `fcu_top` outline | at most 93,100 um2, channels and column at most 12 um | 381.132 x 244.080 um = 93,025 um2, east column 11.988 um | `fcu_top_clock_mux` |
-| `fcu_top` partition pins on tracks | every M4, M5 and M6 pin | floorplan check passes on both rows | same, `scripts/check_floorplan.tcl` |
-| `fcu_top` global route | no overflow | 34 edges after 12 congestion iterations, most on M6 (open; the route admits 40) | `fcu_top_turn_hold` |
-| `fcu_top` setup and hold, global route estimate | met | setup +40.4 ps (func, SS, repaired with a 40 ps margin); hold +10.0 ps (func, FF); 8,817 hold buffers | same |
-| `fcu_top` core_clk tree, global route estimate | 600 ps, skew 100 ps flat | partition pins 358.3 to 371.3 ps; top registers mean 501.3 ps; partition registers 493.1 to 506.1 ps with the view's own latency | same |
-| `fcu_top` cfg_clk insertion | 420 ps | 345.6 to 348.5 ps, global route estimate | same |
-| `fcu_top` detailed route | no marker | 51 router markers after 12 iterations (M6 spacing 32, M6 shorts 12), against 72 in run `fcu_top_scan_tree_eco` (open) | same |
-| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF FAIL; the failing groups are listed in the rows below | `fcu_top_turn_hold`, `make signoff`, commit 15f99b1, with its own checks run by their targets on the same build |
-| `fcu_top` logic checks | pass | rtl, equiv, gatesim, bench, coverage, crossings and structure pass | same |
-| `fcu_top` setup, the command's extraction | met | met in both modes at SS, TT and FF, after 65 threshold voltage swaps in the ECO | same |
-| `fcu_top` hold, the command's extraction | met | -2.0 ps at FF on 1 endpoint (func and shift); `cfg_clk_out` -5.7 ps (shift, FF) (open) | same |
-| `fcu_top` slew | 320 ps | 51 pins over at SS, worst 483.5 ps at `place5671/A`; the bus turn inputs have left the list (517 ps before) (open) | same |
-| `fcu_top` IR drop at the bump points | 2% | 3.10% on VDD and 2.39% on VSS, worst at the SRAMs `u_local_state` and `u_merge` (6.08% at the bus turn before) (open) | same |
-| `fcu_top` routing and LVS | no marker, pass | 51 routing misses at the router's markers; LVS 6 of 7 items, 10 shorts at those markers (open) | same |
-| `fcu_top` DRC | no marker | 1 marker of M6.AUX.3 (M6 may not bend) at (211.12, 163.91) um, on the zero-capacity gcell row at the spine edge of `u_port_2`; 195 of 975 windows (open) | same |
-| `fcu_top` clock trees, the command's clocks check | 60 ps of clock slew at the register pins | 11 of 13 items; clock slew 65.8 ps at TT at 4 of 4,540 register clock pins in bank 2 (open) | same |
-| flat timing of the hierarchy | met in both modes at SS and FF | func SS setup: core_clk -65.8 ps on 131 endpoints, scan inputs into the first lane scan flops -54.0 ps; func FF hold -12.3 ps on 6; shift SS -26.5 ps on 8 reset paths; shift FF hold -54.4 ps on 164 lane Gray pointer paths inside the partitions (open) | same |
-| Gray report, flat at SS | 64 buses, 600 ps, spread 200 ps | 64 buses pass; worst bit 267.9 ps, widest spread 38.5 ps | same, `runs/fcu_top_turn_hold_gray_report.rst` |
-| clock report, flat | core 600 ps, skew 100 ps; lanes 350 ps, skew 80 ps; cfg_clk 420 ps | the report stops: no rising edge of core_clk at a lane synchronizer register on the net of the partition's core_clk pin (open) | same |
-| scan shift, four-state reset simulation | pass | scan shift passes through every chain of both levels (47,392 registers at the top); reset simulation passes on both final netlists | same |
-| summed IR drop | 2.5% | 3.461% (partition 0.360%, top 3.101%) (open) | same |
+| `fcu_top` outline | at most 93,100 um2, channels and column at most 12 um | 381.132 x 244.080 um = 93,027 um2, east column 11.988 um | same |
+| `fcu_top` partition pins on tracks | every M4, M5 and M6 pin | floorplan check passes on both rows | `fcu_top_clock_mux`, `scripts/check_floorplan.tcl` |
+| `fcu_top` global route | no overflow | 37 edges (M4 18, M6 13, M2 5, M5 1) (open; the route admits 40) | `fcu_clean_signoff` |
+| `fcu_top` setup and hold, global route estimate | met | setup +14.5 ps (func, SS, repaired with a 40 ps margin); hold +10.0 ps (func, FF); 7,104 hold buffers | same |
+| `fcu_top` detailed route | no marker | 75 router markers after 12 iterations, 66 at the upper pin-side corner of the bank 3 SRAM (open) | same |
+| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: open on routing, LVS and slack; `record` fails against an earlier layout's figures | same |
+| `fcu_top` logic checks | pass | rtl, equiv, gatesim, bench, coverage, mutants, crossings and structure pass | same |
+| `fcu_top` setup, the command's extraction | met | -33.3 ps on 92 of 13,708 endpoints (func, SS), from two registers on one late leaf; met at TT, FF and in mode shift (open) | same |
+| `fcu_top` hold, the command's extraction | met | met in both modes at every corner, +0.29 ps at FF | same |
+| `fcu_top` slew, capacitance | Liberty and SDC | met | same |
+| `fcu_top` IR drop at the bump points | 2% | 1.770% | same |
+| `fcu_top` routing and LVS | no marker, pass | routing 20 of 24 items fail at the 75 markers; LVS 6 of 7 items, 19 shorts at those markers (open) | same |
+| `fcu_top` DRC | no marker outside the stock rules | 0 on 195 of 975 windows | same |
+| `fcu_top` clock trees, the command's clocks check | 60 ps clock slew, port skew | 13 of 13 items pass; clock slew 50.6 ps, port skew 45.4 ps | same |
+| flat timing of the hierarchy | met in both modes at SS and FF | func SS setup -33.3 ps on 92 endpoints (the top's own); func FF hold -2.9 ps on 25 endpoints from the partitions' outputs (-3.8 ps on 26 before the stage `5_4_skew`); shift SS met; shift FF hold -29.3 ps on 183 D pins of lane synchronizer scan flops inside the partitions (open) | `fcu_clean_signoff` |
+| Gray report, flat at SS | 64 buses, 600 ps, spread 200 ps | 64 buses pass | same, `runs/fcu_clean_signoff_gray_report.rst` (commit 5cd4452; the final build's report also passes) |
+| clock report, flat | core 600 ps, skew 100 ps; lanes 350 ps, skew 80 ps; cfg_clk 420 ps | core_clk 492.8 to 625.2 ps, skew 132.4 ps (open); lanes skew at most 7.1 ps, latency at most 249.6 ps; cfg_clk 331.9 ps | same |
+| scan shift, four-state reset simulation | pass | scan shift passes through every chain of both levels (5,357 and 47,392 registers); reset simulation passes on both final netlists | same |
+| summed IR drop | 2.5% | 2.139% (partition 0.369%, top 1.770%) | same |
+| SLVT share, each level | 35% or less | 0% at both levels (0 of 39,040 cells at the top): the flow uses LVT and RVT only | same |
 | cell bus cycles, partition | exactly 2 | 2 | partition testbench |
 | cell bus cycles, top | exactly 16 | 16 | top testbench |
 | sweep cycles | 256 or less | 256 | top testbench `sweep` |
 | depth report to readable flag | 4 cycles or less | 4 | top testbench `depth` |
-| line and branch coverage | 90% | partition 100% and 100% | `fcu_clean_signoff`, commit 37c7323 (build of d461cee and dd9001a) |
+| line and branch coverage | 90% | partition 100% and 100%; top 97.9% and 96.8% | `fcu_clean_signoff` |
 | mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20 | same |
-| SLVT share, each level | 35% or less | 0% at both levels (0 of 40,497 cells at the top): the flow uses LVT and RVT only | `fcu_top_turn_hold`, `make signoff` |
 
-The top's own logic is larger than planned (26,890 cells synthesized
-against 17,000), mostly the 16 crossbar skid buffers, the eight stage-2
-arbiters with their write registers, and the read-ahead and result
-registers of the sweep and merge. Its hold repair added 8,990 buffers in
-the release build of run `fcu_top_clock_mux`, 4,947 of them in mode
-`shift`, 8,626 up to the global route in run `fcu_top_scan_tree_eco`, and
-8,817 in run `fcu_top_turn_hold`.
+The top's own logic is larger than planned (26,872 cells synthesized
+against 17,000 in run `fcu_clean_signoff`), mostly the 16 crossbar skid
+buffers, the eight stage-2 arbiters with their write registers, and the
+read-ahead and result registers of the sweep and merge. Its hold repair
+added 7,104 buffers up to the global route in run `fcu_clean_signoff`
+(8,817 in run `fcu_top_turn_hold`).
 
 ## Test command
 
@@ -131,8 +131,8 @@ the floorplan check. It takes about 15 minutes on 15 cores.
 
 `make signoff` (`scripts/signoff_all.sh`) rebuilds both levels to GDS from
 the committed files, runs `signoff` on `fcu_port` while the top is built and
-on `fcu_top` beside it, and
-then the project's own checks: scan shift through every chain of both
+on `fcu_top` once the partition's run has ended (the top's `levels` check
+reads that run), and then the project's own checks: scan shift through every chain of both
 levels, the four-state reset simulation on the final netlists, flat timing
 of the hierarchy in both modes at SS and FF, the Gray bus and clock reports,
 the SLVT share and the summed IR drop. A failing step does not stop the later
@@ -176,6 +176,8 @@ Verilog and, for `make model`, rumur (Debian package `rumur`).
 | `port-views` | partition LEF and Liberty, one corner a session |
 | `port-check`, `port-early`, `port-signoff` | floorplan rules, early and whole sign-off of the partition |
 | `top-synth`, `top-floorplan`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-early` | top stages and early sign-off |
+| `top-eco`, `top-skew-bad` | the top's ECO and its stage after it (`5_4_skew`: hold at the partitions' outputs); the edit list reader on a bad list |
+| `top-cluster-probe` | probe, not a stage: the router's marker cluster at the bank 3 SRAM routed again |
 | `top-image`, `top-route-image`, `port-route-image` | layout pictures under `runs/` and `doc/` |
 | `signoff`, `signoff-port`, `signoff-top`, `handoff` | whole sign-off of every level and the hand-off views |
 | `flat-timing`, `gray-report`, `clock-report` | flat timing, Gray bus and clock reports of the hierarchy |
