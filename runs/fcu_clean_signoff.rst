@@ -308,7 +308,7 @@ scan_shift_fcu_port     pass: 4 chains, 5,357 registers
 signoff_fcu_top         SIGNOFF FAIL (below)
 scan_shift_fcu_top      pass: `scan_shift: PASS, 47392 registers`
 flat_timing             FAIL (below)
-gray_report             pass: 64 buses (`runs/fcu_clean_signoff_gray_report.rst`)
+gray_report             pass: 64 buses
 clock_report            FAIL: core_clk (below)
 ir_sum                  pass: 0.369% + 1.693% = 2.062% against 2.5%
 handoff                 pass: every view of both levels in `build/handoff`
@@ -436,6 +436,15 @@ since their inputs were unchanged.
   eight copies counts with that run's power (14.67 mW); the judgement at
   commit 5cd4452, which started beside the partition's run, read 108.12
   mW for the top alone. Static drop at the top 1.770% (1.693% then).
+- The own checks (`build/make_signoff3.log`: 11 passed, 3 failed):
+  reset simulation, SLVT share, feed points, scan shift of both levels,
+  the Gray report (64 buses pass; `runs/fcu_clean_signoff_gray_report.rst`
+  is this run's), the summed drop (0.369% + 1.770% = 2.139%) and the
+  hand-off pass. Flat timing fails: func SS setup -33.3 ps on 92
+  endpoints, func FF hold -2.9 ps on 25 (the stage's swaps took 1 of the
+  26 off and the worst up by 0.9 ps), shift SS met, shift FF hold -29.3 ps
+  on 183. The clock report fails on core_clk as in section 6 (skew 132.4
+  ps, latency up to 625.2 ps).
 
 8 Open and weaknesses
 =====================

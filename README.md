@@ -97,7 +97,7 @@ dd9001a and df16a5b), except where a row names another run or commit.
 | `fcu_top` DRC | no marker outside the stock rules | 0 on 195 of 975 windows | same |
 | `fcu_top` clock trees, the command's clocks check | 60 ps clock slew, port skew | 13 of 13 items pass; clock slew 50.6 ps, port skew 45.4 ps | same |
 | flat timing of the hierarchy | met in both modes at SS and FF | func SS setup -33.3 ps on 92 endpoints (the top's own); func FF hold -2.9 ps on 25 endpoints from the partitions' outputs (-3.8 ps on 26 before the stage `5_4_skew`); shift SS met; shift FF hold -29.3 ps on 183 D pins of lane synchronizer scan flops inside the partitions (open) | `fcu_clean_signoff` |
-| Gray report, flat at SS | 64 buses, 600 ps, spread 200 ps | 64 buses pass | same, `runs/fcu_clean_signoff_gray_report.rst` (commit 5cd4452; the final build's report also passes) |
+| Gray report, flat at SS | 64 buses, 600 ps, spread 200 ps | 64 buses pass | same, `runs/fcu_clean_signoff_gray_report.rst` |
 | clock report, flat | core 600 ps, skew 100 ps; lanes 350 ps, skew 80 ps; cfg_clk 420 ps | core_clk 492.8 to 625.2 ps, skew 132.4 ps (open); lanes skew at most 7.1 ps, latency at most 249.6 ps; cfg_clk 331.9 ps | same |
 | scan shift, four-state reset simulation | pass | scan shift passes through every chain of both levels (5,357 and 47,392 registers); reset simulation passes on both final netlists | same |
 | summed IR drop | 2.5% | 2.139% (partition 0.369%, top 1.770%) | same |
