@@ -113,13 +113,28 @@ began and does not come back within a session.
 ==============================
 
 Third attempt at the cluster: the detailed router run again on the
-routed database with no net edited (`flow/fcu_top/marker_repair.tcl`, 6
-to 8 threads). Its first four iterations (three optimization iterations
-and one "guides tiles" iteration) read 75 markers each, in 35 minutes; the
-probe was stopped in its first "stubborn tiles" iteration, the kind that
-cut the markers in the route of section 2. A second probe of five
-iterations was started and had not ended when this record was written.
-With no net ripped up, the router does not work the cluster again.
+routed database with no net edited (`flow/fcu_top/marker_repair.tcl`).
+A first probe's four iterations (three optimization iterations and one
+"guides tiles" iteration, 35 minutes, 8 threads) read 75 markers each; it
+was stopped in its first "stubborn tiles" iteration, the kind that cut the
+markers in the route of section 2. A second probe of five iterations (6
+threads) ended at 27 markers after 48 minutes, with no net left without
+its wire; 25 of them lie at the bank 3 corner (x 196.0 to 198.0 um, y
+138.1 to 145.4 um) and 2 at bank 4's top edge (x 212.3 and 217.0 um). On its own
+extraction, one corner a session with the command's SDC:
+
+==============  =====================================  ====================
+Mode, corner    Setup                                  Hold
+==============  =====================================  ====================
+func, SS        -33.1 ps on 92 endpoints               +26.0 ps
+func, FF        +157.3 ps                              +0.3 ps
+shift, SS       +194.1 ps                              +3.2 ps
+shift, FF       +344.0 ps                              +0.3 ps
+==============  =====================================  ====================
+
+Timing moved by 0.2 ps at most against the input (-33.3 ps and +0.3 ps).
+This is the flow's stage `5_5_repair` since commit 264f92f; it has not
+run in `make signoff`.
 
 6 Scan flops' data inputs in mode shift
 =======================================

@@ -74,6 +74,9 @@ fcu_top_skew_probe     fcu_top     routed,       -56.1     n/a       -15.6   n/a
 fcu_top_skew_probe     fcu_top     cluster       n/a       n/a       n/a     n/a       7,359  probe: 760 nets
                                    reroute                                                    routed again, 1
                                                                                               iteration
+fcu_top_skew_probe     fcu_top     routed, 5     -33.1     n/a       +0.3    n/a       27     probe: no net
+                                   more router   core_clk            fast                     edited, extracted
+                                   iterations
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -141,5 +144,7 @@ judgement, at commit 801d606 after the stage `5_4_skew` of commit df16a5b
 Run `fcu_top_skew_probe` holds probes on that routed top: clock pin moves
 for the setup misses (the flow's extraction of their routed database, one
 corner a session, and the router's markers after the 10 iterations of
-their route) and a reroute of the bank 3 marker cluster (markers after its
-first iteration). Neither went into the flow.
+their route), a reroute of the bank 3 marker cluster (markers after its
+first iteration), neither of which went into the flow, and five more
+router iterations with no net edited (its extraction, one corner a
+session), which became the stage `5_5_repair`.

@@ -35,7 +35,8 @@ before the top was judged, in documents and `signoff/pending` alone) it
 built the top's stage after the ECO again and judged both levels once
 more. The partition is signed off: SIGNOFF PASS (27 checks), also with
 `--release`, and its scan shift passes. The top is not: SIGNOFF FAIL, 25
-checks passed, open on three, each in `signoff/pending` with its attempts:
+checks passed, open on routing, LVS and slack, each in `signoff/pending`
+with its attempts:
 
 - routing and LVS: 75 router markers, all but two at the upper pin-side
   corner of the bank 3 SRAM or at bank 4's, and 19 shorts there;
