@@ -177,8 +177,8 @@ Verilog and, for `make model`, rumur (Debian package `rumur`).
 | `port-views` | partition LEF and Liberty, one corner a session |
 | `port-check`, `port-early`, `port-signoff` | floorplan rules, early and whole sign-off of the partition |
 | `top-synth`, `top-floorplan`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-early` | top stages and early sign-off |
-| `top-eco`, `top-skew-bad` | the top's ECO and its stage after it (`5_4_skew`: hold at the partitions' outputs); the edit list reader on a bad list |
-| `top-cluster-probe` | probe, not a stage: the router's marker cluster at the bank 3 SRAM routed again |
+| `top-eco`, `top-skew-bad` | the top's ECO (its two later stages, `5_4_skew` for hold at the partitions' outputs and `5_5_repair` for five more router iterations, come with `top-final`); the edit list reader on a bad list |
+| `top-cluster-probe`, `top-marker-probe` | probes, not stages: the router's marker cluster at the bank 3 SRAM routed again; more router iterations on the ECO's database |
 | `top-image`, `top-route-image`, `port-route-image` | layout pictures under `runs/` and `doc/` |
 | `signoff`, `signoff-port`, `signoff-top`, `handoff` | whole sign-off of every level and the hand-off views |
 | `flat-timing`, `gray-report`, `clock-report` | flat timing, Gray bus and clock reports of the hierarchy |
