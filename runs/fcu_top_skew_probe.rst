@@ -133,8 +133,10 @@ shift, FF       +344.0 ps                              +0.3 ps
 ==============  =====================================  ====================
 
 Timing moved by 0.2 ps at most against the input (-33.3 ps and +0.3 ps).
-This is the flow's stage `5_5_repair` since commit 264f92f; it has not
-run in `make signoff`.
+This is the flow's stage `5_5_repair` since commit 264f92f. Run by hand as
+that stage (`REPAIR_STAGE=1`, 8 threads) on the clean build's
+`5_4_skew.odb`, it also ended at 27 markers, in 42 minutes, and wrote
+`5_5_repair.odb`; no `make signoff` has run with it.
 
 6 Scan flops' data inputs in mode shift
 =======================================
