@@ -66,3 +66,14 @@ flat-checks-bad:
 	$(FLAT_ENV) FLAT_EDIT=tests/cases/clock_cut_leaf.tcl FLAT_REPORTS=$(FLAT)/bad/clock_cut \
 	    $(FLAT_STA) scripts/clock_report.tcl > $(FLAT)/bad/clock_cut.log 2>&1; test $$? -eq 1
 	grep -q "^clock_report: FAIL [0-9]* register clock pins reached by no clock" $(FLAT)/bad/clock_cut.log
+	$(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=fast FLAT_EDIT=tests/cases/scan_enable_free.tcl FLAT_REPORTS=$(FLAT)/bad/scan_enable \
+	    FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/FF.spef FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/FF.spef \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/bad/scan_enable.log 2>&1; test $$? -eq 1
+	grep -q "the D checks of 0 scan flops with SE at 1 are left out; [1-9][0-9]* scan flops keep theirs" $(FLAT)/bad/scan_enable.log
+	$(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=fast FLAT_EDIT=tests/cases/scan_next_state_bad.tcl FLAT_REPORTS=$(FLAT)/bad/scan_next_state \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/bad/scan_next_state.log 2>&1; test $$? -eq 2
+	grep -q "D still sets the next state with SE at 1" $(FLAT)/bad/scan_next_state.log
+	$(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=fast FLAT_EDIT=tests/cases/scan_boundary_cut.tcl FLAT_REPORTS=$(FLAT)/bad/scan_boundary \
+	    FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/FF.spef FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/FF.spef \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/bad/scan_boundary.log 2>&1; test $$? -eq 2
+	grep -q "no timed path for spine out of u_port_0, with [0-9]* endpoints, 1 of them no scan flop's D pin" $(FLAT)/bad/scan_boundary.log

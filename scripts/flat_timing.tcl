@@ -28,6 +28,42 @@ proc data_pins {cells} {
     return $pins
 }
 
+# Next state of a Liberty cell, read from the first of the files that has
+# it. The scan flops' check in mode shift evaluates it.
+proc liberty_next_state {files master} {
+    foreach file $files {
+        set stream [open $file rb]
+        set text [read $stream]
+        close $stream
+        if {[string match *.gz $file]} {
+            set text [zlib gunzip $text]
+        }
+        set start [string first "cell ($master)" $text]
+        if {$start < 0} {
+            continue
+        }
+        set end [string first "\n  cell (" $text [expr {$start + 1}]]
+        set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+        if {[regexp {next_state\s*:\s*"([^"]+)"} $body -> expression]} {
+            return $expression
+        }
+        stop "no next_state for $master in $file"
+    }
+    stop "no Liberty cell $master"
+}
+
+# Value of a Liberty expression over variables given as a dict of 0 and 1
+proc liberty_value {expression values} {
+    set tcl [string map {* && + ||} $expression]
+    dict for {name value} $values {
+        set tcl [regsub -all "\\m$name\\M" $tcl $value]
+    }
+    if {[regexp {[A-Za-z]} $tcl]} {
+        stop "unknown name in next state $expression"
+    }
+    return [expr $tcl]
+}
+
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -255,6 +291,67 @@ if {[info exists ::env(FLAT_EDIT)]} {
     source $::env(FLAT_EDIT)
 }
 
+# ============================================================================
+# Scan flops' data inputs in mode shift
+# ============================================================================
+
+# The kit's scan flop is a multiplexer ahead of its register. Its Liberty
+# gives the next state as (!D * !SE) + (!D * !SI) + (SE * !SI), which with
+# SE at 1 is !SI alone: D reaches no register. The SDC of mode shift holds
+# scan_en at 1, but the Liberty puts no condition on the setup and hold
+# checks at D, and the timer keeps them. In run fcu_clean_signoff every
+# flat hold miss of mode shift (-29.3 ps at FF on 183 endpoints) was such a
+# check, from a lane's read pointer into its synchronizer's first stage.
+#
+# Each scan flop whose SE pin the timer's own constant propagation shows at
+# 1 loses its check arcs from CLK to D; a scan flop whose SE is not at 1
+# keeps them, and so does every other register. Each master's next state is
+# read from its Liberty file here and evaluated with SE at 1, so that a
+# master whose D still counts there stops the session. The check arcs are
+# disabled, so that no path exception is added.
+set scan_note ""
+set held_data {}
+if {$mode eq "shift"} {
+    set held {}
+    set free 0
+    set masters {}
+    foreach pin [get_pins -quiet -hierarchical */SE] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![string match SDFH* $master]} {
+            continue
+        }
+        if {[sta::pin_sim_logic_value $pin] eq "1"} {
+            lappend held $cell
+            dict set masters $master 1
+        } else {
+            incr free
+        }
+    }
+    if {![llength $held] && !$free} {
+        stop "no scan flop found"
+    }
+    foreach master [dict keys $masters] {
+        set expression [liberty_next_state [kit_libraries $corner] $master]
+        foreach si {0 1} {
+            set with_d0 [liberty_value $expression [dict create D 0 SE 1 SI $si]]
+            set with_d1 [liberty_value $expression [dict create D 1 SE 1 SI $si]]
+            if {$with_d0 != $with_d1} {
+                stop "$master: D still sets the next state with SE at 1 ($expression)"
+            }
+        }
+    }
+    if {[llength $held]} {
+        set_disable_timing -from CLK -to D $held
+    }
+    foreach pin [data_pins $held] {
+        dict set held_data [get_full_name $pin] 1
+    }
+    set scan_note [format "mode shift: the D checks of %d scan flops with SE at 1 are left out; %d scan flops keep theirs" \
+                       [llength $held] $free]
+    puts "flat_timing: $scan_note"
+}
+
 if {[info exists ::flat_session_only]} {
     return
 }
@@ -307,6 +404,9 @@ foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_coun
 
 set summary [open $reports/summary.rpt w]
 puts $summary "flat $mode $corner $check, clocks $clocks"
+if {$scan_note ne ""} {
+    puts $summary $scan_note
+}
 puts $summary "port netlist $port_netlist, SPEF $port_spef"
 puts $summary "top netlist  $top_netlist, SPEF $top_spef"
 puts $summary ""
@@ -358,6 +458,22 @@ puts $summary [format "%-32s %10s  %s" crossing slack_ps "startpoint -> endpoint
 foreach crossing $crossings {
     lassign $crossing title options
     set worst [find_timing_paths {*}$options -path_delay $delay -group_path_count 1]
+    if {![llength $worst] && [dict size $held_data]} {
+        # A boundary whose every endpoint is a scan flop's D pin left out
+        # above has nothing to time in mode shift. Any other endpoint fails.
+        set endpoints [get_fanout -from [lindex $options 1] -endpoints_only -flat]
+        set others {}
+        foreach endpoint $endpoints {
+            if {![dict exists $held_data [get_full_name $endpoint]]} {
+                lappend others [get_full_name $endpoint]
+            }
+        }
+        if {[llength $endpoints] && ![llength $others]} {
+            puts $summary [format "%-32s %10s  %s" $title none "every endpoint is a scan flop's D pin"]
+            continue
+        }
+        stop "no timed path for $title, with [llength $endpoints] endpoints, [llength $others] of them no scan flop's D pin"
+    }
     if {![llength $worst]} {
         stop "no timed path for $title"
     }
