@@ -7,6 +7,11 @@
 include = ["signoff/fcu_top.limits.toml", "signoff/fcu_top.sources.toml"]
 design  = "designs/fcu_top.json"
 
+# The constraint audit of mode func at SS ran past the tool's 60 minute
+# time-out once other runs shared the machine, so every time-out is
+# tripled.
+patience = 3
+
 # The partition's views are read from here. Point it elsewhere with
 # -D port_views=DIR to judge the top against another build of fcu_port.
 [vars]
