@@ -381,12 +381,13 @@ shift, FF       test_clk hold -29.3 ps on 184 endpoints, inside the
 The func FF hold misses come from the partition's fast view: on the worst
 path the view's clock-to-output arc is 167.6 ps, and the same path flat
 takes 156.8 ps from the same clock pin arrival (193.7 ps), so the top read
-+6.2 ps of hold where flat timing reads -3.8 ps. The view was written with
-40 ps of transition at the partition's clock pins; the top's tree delivers
-about 19 ps there at FF (`clkrow_east_south`, 19.1 ps). Writing each
-corner's view with the transition that the top delivers at that corner is
-the fix at the cause; it changes the views that every top stage reads, so
-it needs the whole top again and was not run. Commit df16a5b holds the
++6.2 ps of hold where flat timing reads -3.8 ps. This record first put
+that down to the 40 ps of transition that the view assumes at the
+partition's clock pins, against about 19 ps taken to be delivered. That
+was wrong: 19 ps is the slew at the output of the top's row buffer, and
+the partition's core_clk pins receive 44 to 64 ps at FF. The cause is
+the view's clock-to-output arc, which carries the late arrival (run
+record `fcu_top_views_probe`). Commit df16a5b holds the
 paths from partition pins to 12 ps of hold in a stage after the ECO
 (threshold voltage swaps alone).
 
@@ -446,23 +447,86 @@ since their inputs were unchanged.
   on 183. The clock report fails on core_clk as in section 6 (skew 132.4
   ps, latency up to 625.2 ps).
 
-8 Open and weaknesses
+8 The stage 5_5_repair, and the judgement at e93eb49
+=====================================================
+
+Commit 264f92f adds the stage `5_5_repair` after `5_4_skew` (five more
+router iterations, no net edited), and commit e93eb49 changes the flat
+script for mode shift. `make build/fcu_top/5_5_repair.odb` ran in the
+same folder from 00:36 UTC on 2026-12-23 (14 threads, 2,009 s of
+routing): the markers stayed at 75 through the first three iterations and
+fell to 27 in the fourth, a "stubborn tiles" iteration, with no net left
+without wire. `make signoff` at e93eb49 then ran from 01:22 UTC
+(`build/make_signoff5.log`: 12 passed, 3 failed).
+
+- `build_top` (245 s): the fill and final database and the GDS from
+  `5_5_repair.odb`.
+- The partition: SIGNOFF PASS (27 checks, 1,170 s); scan shift passes.
+- The top::
+
+     SIGNOFF FAIL fcu_top (not signed off): 21 passed; failed: clocks,
+     sdc, constrained, exceptions, record; open: routing, lvs, slack
+
+  The constraint audit of mode func at SS was stopped by the command's
+  60 minute time-out (it had started at 01:52 UTC and was still writing
+  its table at 02:54 UTC), while two probes shared the machine (load about
+  18 on 15 cores). Its four checks failed on the time-out, and `record` on
+  the four figures that they give. Commit 9b81738 sets `patience = 3` in
+  the top's configuration, and the top was judged again (below).
+  Routing: 27 violations in 11 of 15 items, all at the upper pin-side
+  corner of the bank 3 SRAM but two at bank 4; LVS: 7 shorts there (19
+  before the stage). Setup at SS -33.1 ps on 92 endpoints (the same two
+  launching registers), hold +0.29 ps at FF. IR 1.770%, power 225.49 mW.
+- Own checks: scan shift of both levels (5,357 and 47,392 registers),
+  reset simulation, SLVT share, feed points, the Gray report (64 buses
+  pass, `runs/fcu_clean_signoff_gray_report.rst` is this run's), summed
+  drop 2.139% and the hand-off pass. Flat timing fails:
+
+  ================  =====================================================
+  Mode, corner      Result
+  ================  =====================================================
+  func, SS          core_clk setup -33.1 ps on 92 endpoints
+  func, FF          core_clk hold -2.9 ps on 25 endpoints
+  shift, SS         met
+  shift, FF         test_clk hold -8.1 ps on 2 endpoints
+  ================  =====================================================
+
+  In mode shift the script now leaves out the D checks of the 47,392
+  scan flops whose SE is 1 (the Liberty's next state is then !SI alone),
+  and reports the 16 spine boundaries, whose endpoints are all such D
+  pins, as having nothing to time. The two misses left are `cfg_clk_out`
+  (-8.1 ps) and a scan path from `u_port_5` `scan_out[3]` into
+  `g_ingress[11]` `skid_q[9]` SI (-1.2 ps). The tester's reference for
+  `cfg_clk_out` is the register nearest the mean core clock arrival,
+  which flat timing takes among all 52,000 registers, a partition register
+  reached at 311.7 ps at FF, and the top's own sign-off among the top's.
+  The clock report fails on core_clk as before (492.8 to 625.2 ps, skew
+  132.4 ps).
+
+The probes of the same day are recorded in `fcu_top_spread_probe` (the
+SRAM row spread over the spine: no overflow at the global route) and
+`fcu_top_views_probe` (the partition views with each corner's clock
+transition: no gain, and the cause of the func FF hold misses found in
+the fast view's clock-to-output arcs).
+
+9 Open and weaknesses
 =====================
 
-Open, with what this run showed:
+Open, with what this run showed (each with its attempts in
+`signoff/pending`):
 
 - The router's markers at the upper pin-side corner of the bank 3 SRAM
-  (66 of 75), and the 19 shorts that LVS finds there. Attempts: an M6
-  region adjustment over the SRAM row (section 2, rejected) and a
-  reroute of the cluster's nets (run `fcu_top_skew_probe`, rejected).
-- Setup at SS, -33.3 ps on 92 endpoints (section 6). Attempts: the ECO's
-  threshold voltage swaps (2 swaps, no gain) and the clock pin and leaf
-  moves of run `fcu_top_skew_probe`.
-- Flat hold at FF in mode shift, -29.3 ps on the lane Gray pointer paths
-  into synchronizer first stages, and core_clk's flat skew (132.4 ps) and
-  latency (625.2 ps).
-- Flat hold at FF in mode func from the partitions' outputs (-3.8 ps), at
-  its cause the partition's fast view.
+  (27 after the stage `5_5_repair`, 75 before), and the 7 shorts that
+  LVS finds there. The SRAM row spread over the spine (run record
+  `fcu_top_spread_probe`) clears the global route's overflow beside it.
+- Setup at SS, -33.1 ps on 92 endpoints (section 6), from two registers
+  on a late leaf over the middle banks.
+- Flat hold at FF: mode func -2.9 ps on 25 paths from the partitions'
+  outputs (the fast view's late clock-to-output arcs), mode shift -8.1
+  ps on `cfg_clk_out` and -1.2 ps on one scan path.
+- core_clk's flat skew (132.4 ps) and latency (625.2 ps), set by the top's
+  own registers over the middle banks.
+- The global route's 37 overflow edges.
 - The partition's setup margin is 1.2 ps, on the `upd_ready_1` input path
   behind two hold buffers; why it lost 24.9 ps against the previous
   layout was not traced.
@@ -470,4 +534,9 @@ Open, with what this run showed:
 Weaknesses: the partition ECO's route after a DRT-1231 (removing every
 wire of the cell's nets, the scan enable's among them) did not converge
 in this run; the ECO now avoids the route for a slew miss alone, but a
-hold repair would still take that path.
+hold repair would still take that path. In mode func flat timing still
+times the SI checks of scan flops whose SE is 0 there (one of the 25 func
+FF misses is such a check). The comment in `flow/fcu_top/skew.tcl` still
+gives the clock transition as the cause of the partition-output hold
+misses; the stage is left unchanged until the top is built again, since
+an edit would rebuild it.

@@ -88,8 +88,10 @@ was undone. (Undoing those moves also left the session's timing wrong,
 
 Flat timing of the clean run read hold at FF 10 ps worse than the top on
 the paths from a partition's outputs into the top (run
-`fcu_clean_signoff`, section 6). Its cause is the partition's fast view
-(40 ps of transition assumed at the clock pins, about 19 ps delivered).
+`fcu_clean_signoff`, section 6). Its cause is the partition's fast view,
+whose clock-to-output arcs carry the late arrival (run record
+`fcu_top_views_probe`; the transition at the clock pins, first taken for
+the cause, is not).
 The stage `5_4_skew` of commit df16a5b holds such paths to 12 ps by
 threshold voltage swaps; on the clean run's route it swapped 5 cells to
 RVT (`_34078_`, `_34222_`, `_34562_`, `_34551_`, `_34459_`) and left no

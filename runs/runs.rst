@@ -77,6 +77,15 @@ fcu_top_skew_probe     fcu_top     cluster       n/a       n/a       n/a     n/a
 fcu_top_skew_probe     fcu_top     routed, 5     -33.1     n/a       +0.3    n/a       27     probe: no net
                                    more router   core_clk            fast                     edited, extracted
                                    iterations
+fcu_clean_signoff      fcu_top     routed, 5_5   -33.1     -792.2    +0.3    37        27     5,013 um2 cells,
+                                   repair,       core_clk            fast                     die 381.1 x 244.1 um
+                                   sign-off
+fcu_top_spread_probe   fcu_top     global        +26.6     0         +9.8    0         n/a    5,291 um2 cells,
+                                   route         core_clk            fast                     SRAM back gap
+                                                                                              18.144 um
+fcu_top_views_probe    fcu_top     global        +9.9      0         n/a     35        n/a    views with each
+                                   route         core_clk                                     corner's clock
+                                                                                              transition
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -148,3 +157,13 @@ their route), a reroute of the bank 3 marker cluster (markers after its
 first iteration), neither of which went into the flow, and five more
 router iterations with no net edited (its extraction, one corner a
 session), which became the stage `5_5_repair`.
+
+Run `fcu_clean_signoff`'s row after the stage `5_5_repair` is the
+command's run on the top in `make signoff` at commit e93eb49, in the same
+folder; its constraint checks timed out there and were judged again at
+commit 9b81738 (section 8 of its record). Runs `fcu_top_spread_probe` and
+`fcu_top_views_probe` are probes on copies of that build: the first
+spreads the SRAM row over the spine and was built from the floorplan, the
+second writes the partition's views with each corner's clock transition
+and was built from the clock tree; both are judged at the global route
+on its estimate.
