@@ -44,11 +44,13 @@ R6    partition port budgets use the whole        serious   650 ps cell bus budg
 R7    the spine cannot carry its horizontal       serious   spine about 70 um high                  top global route, run
       wires at 50 um                                                                                fcu_clean_signoff: 37 overflow
                                                                                                     edges (M4 18, M6 13); detailed
-                                                                                                    route 75 markers at the bank 3
-                                                                                                    and 4 SRAM corners (open)
+                                                                                                    route 27 markers at the bank 3
+                                                                                                    and 4 SRAM corners (open); run
+                                                                                                    fcu_top_spread_probe: 0 edges
+                                                                                                    with the SRAM row spread
 R8    the IR split does not follow the SRAM       serious   0.5% partition and 2.0% top, dense      signoff ir, run
       power                                       estimate  feed points over the SRAM row           fcu_clean_signoff: partition
-                                                                                                    0.369%, top 1.693%, sum 2.062%
+                                                                                                    0.369%, top 1.770%, sum 2.139%
 R9    a gated valid flop repeats the last cell    minor     valid flop clocked every cycle, only    bench:cells
                                                             the payload gated
 R10   a register write to the local state         minor     the write replaces the profile fields   top:depth

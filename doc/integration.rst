@@ -409,8 +409,13 @@ corner. They leave out the items below.
   `s_axil_*`, `cfg_irq` and `cfg_rst_n` have no arcs, and `cfg_clk_out` has
   no arc from `core_clk`.
 - Driving cells. The views are written without them, so the arcs start at
-  the pin. The partition's clock ports are given 40 ps of transition, the
-  slew of the top's tree at those pins.
+  the pin. The partition's clock ports are given 40 ps of transition; the
+  top delivers 44 to 64 ps of core_clk transition there at FF and 51 to 72
+  ps at SS (run `fcu_top_views_probe`).
+- Early clock-to-output. Each view's clock-to-output arcs carry the late
+  arrival at the outputs, also in the fast view, so hold at the top reads
+  paths from a partition output 10 to 17 ps better than flat timing does
+  (run `fcu_top_views_probe`).
 - Power. The views have no leakage or internal power groups.
 - The outline. The `area` attribute is the cell area, and the LEF gives the
   outline.
@@ -443,21 +448,20 @@ an estimate:
 ===================
 
 The release's sign-off figures are listed below. Both levels' last run is
-`fcu_clean_signoff` (its clean `make signoff` build, last judged at
-commit 801d606); the flat rows come from its judgement at commit 5cd4452
-on the same layout less five threshold voltage swaps.
+`fcu_clean_signoff` (its clean `make signoff` build, last judged by
+`make signoff` at commit e93eb49, the top again at 9b81738).
 
 ====================================  ========  ============  ==========================================
 Figure                                Limit     Release       Last run
 ====================================  ========  ============  ==========================================
 fcu_port setup, func SS               0 ps      release run   +1.2 ps (`fcu_clean_signoff`)
 fcu_port hold, both modes, FF         0 ps      release run   +8.7 ps (`fcu_clean_signoff`)
-fcu_top setup, func SS                0 ps      release run   -33.3 ps on 92 endpoints
+fcu_top setup, func SS                0 ps      release run   -33.1 ps on 92 endpoints
                                                               (`fcu_clean_signoff`)
 fcu_top hold, both modes, worst       0 ps      release run   +0.29 ps at FF (`fcu_clean_signoff`)
-flat timing, func SS setup            0 ps      release run   -33.3 ps (`fcu_clean_signoff`)
-flat timing, func FF hold             0 ps      release run   -3.8 ps (`fcu_clean_signoff`)
-flat timing, shift FF hold            0 ps      release run   -29.3 ps (`fcu_clean_signoff`)
+flat timing, func SS setup            0 ps      release run   -33.1 ps (`fcu_clean_signoff`)
+flat timing, func FF hold             0 ps      release run   -2.9 ps (`fcu_clean_signoff`)
+flat timing, shift FF hold            0 ps      release run   -8.1 ps (`fcu_clean_signoff`)
 Gray buses                            600 ps,   release run   64 pass (`fcu_clean_signoff`)
                                       200 ps
 cell bus cycles through the top       16        release run   16 (`fcu_clean_signoff`)

@@ -460,9 +460,13 @@ drives the nearest register leaf. Hung on a register leaf, the pin made up
 slew at TT against the 60 ps limit.
 
 The partition's views are written from its routed database with the
-extraction read back and 40 ps of transition at its clock ports, the slew
-that the top's tree delivers there (29 to 45 ps at SS). Their clock-tree
-arcs and port arcs are therefore those of the routed partition as placed.
+extraction read back and 40 ps of transition at its clock ports. Their
+clock-tree arcs and port arcs are therefore those of the routed partition
+as placed. The top delivers 51 to 72 ps of core_clk transition at SS and
+44 to 64 ps at FF there (run `fcu_top_views_probe`), which moves the arcs
+by less than a picosecond. The clock-to-output arcs carry the late
+arrival in every view, so the fast view reads hold at the top 10 to 17 ps
+better than flat timing on paths from a partition output.
 
 The `cfg_clk` leaves arrive up to about 170 ps before the top's `core_clk`
 leaves. Every `cfg_clk` to `core_clk` bit therefore needs that much hold
