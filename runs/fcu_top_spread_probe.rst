@@ -9,8 +9,8 @@ A wider SRAM row for the spine's congestion, on a probe
 1 Run
 =====
 
-A probe of the top from its floorplan to the global route, and then its
-detailed route, in a scratch worktree and build folder under `/var/cache`
+A probe of the top from its floorplan through its detailed route, in a
+scratch worktree and build folder under `/var/cache`
 on 2026-12-23 from 00:53 UTC, 4 threads up to the global route. The
 build was a copy of run `fcu_clean_signoff`'s folder, so the partition,
 its views and the top's synthesis are that run's. One setting changed:
@@ -75,18 +75,54 @@ ingress registers of the middle.
 
 .. image:: fcu_top_spread_probe_place.png
 
-4 Not yet good
+4 Detailed route
+================
+
+The probe's global route met both conditions for a detailed route (no
+overflow, setup met on the estimate), so its three hold sessions on the
+estimate (`5_1_grt_shift`, `_fast`, `_slow`) and the route stage ran as
+the flow runs them, the route on 8 threads where the flow uses 14
+(1 h 13 min). The router's violations by iteration:
+
+==========  ==========================================================
+Run         Violations after each iteration
+==========  ==========================================================
+clean run   20,561, 4,694, 4,585, 1,042, 490, 327, 276, 232, 198, 152,
+            115, 92, 75 (12 iterations and the end)
+probe       15,079, 3,414, 2,775, 275, 46, 22, 21, 21, 0
+==========  ==========================================================
+
+The route ends with no marker, and 515,328 um of wire against 533,689 um.
+The command's slack check alone (`--only slack`, a copy of the top's
+configuration that reads `5_2_route.odb`, so no sign-off) on its own
+extraction of the route, before any ECO:
+
+::
+
+   fail setup/func/SS: -0.021989 ns, tx_ready_8 to u_port_4/tx_ready_0;
+        16 of 13708 endpoints miss
+   fail hold/func/FF: -0.006966 ns, u_sweep.flag_q[0][84] to
+        u_sweep.result[168]; 34 of 13636 endpoints miss
+   fail hold/shift/SS: -0.008315 ns; 3 of 13635 endpoints miss
+
+The clean run's route read -41.8 ps of setup and -11.5 ps of hold at FF
+on the flow's extraction before its ECO. The worst setup path is now an
+input port into a partition, no longer the late leaf over the middle
+banks. The ECO and the later stages were not run on the probe.
+
+.. image:: fcu_top_spread_probe_routed.png
+
+5 Not yet good
 ==============
 
 - The logic of banks 6 and 7 stayed near the middle (mean x 215 and 220
   um) while their SRAMs moved east to x 270 to 299 um, so their pin nets
   run 50 to 75 um over the other SRAMs. A region or a placement bound per
   bank would hold that logic beside its SRAM.
-- M6 carries more than before (181.8k against 170.8k of demand), and M6
-  over the middle banks is where the markers were, so the global route's
-  zero overflow does not show that the markers are gone.
+- M6 carries more than before at the global route (181.8k against
+  170.8k of demand); the detailed route nevertheless ends clean.
 - The hold buffers rose by 1,189, mostly in the stage's mode shift
   session (5,234 against 3,962); the partition registers' spread rose
   from 19.2 to 36.9 ps. Neither was traced.
-- Not run: flat timing, mode shift setup, TT, IR drop (the feed point grid
-  over the SRAM row assumes the old row's extent).
+- Not run: the ECO and later stages, whole sign-off, flat timing, IR drop
+  (the feed point grid over the SRAM row assumes the old row's extent).

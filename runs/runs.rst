@@ -83,6 +83,9 @@ fcu_clean_signoff      fcu_top     routed, 5_5   -33.1     -792.2    +0.3    37 
 fcu_top_spread_probe   fcu_top     global        +26.6     0         +9.8    0         n/a    5,291 um2 cells,
                                    route         core_clk            fast                     SRAM back gap
                                                                                               18.144 um
+fcu_top_spread_probe   fcu_top     routed,       -22.0     -108.6    -8.3    0         0      SRAM back gap
+                                   before ECO,   core_clk            shift                    18.144 um, 9
+                                   --only slack                                               iterations
 fcu_top_views_probe    fcu_top     global        +9.9      0         n/a     35        n/a    views with each
                                    route         core_clk                                     corner's clock
                                                                                               transition
@@ -163,7 +166,8 @@ command's run on the top in `make signoff` at commit e93eb49, in the same
 folder; its constraint checks timed out there and were judged again at
 commit 9b81738 (section 8 of its record). Runs `fcu_top_spread_probe` and
 `fcu_top_views_probe` are probes on copies of that build: the first
-spreads the SRAM row over the spine and was built from the floorplan, the
-second writes the partition's views with each corner's clock transition
-and was built from the clock tree; both are judged at the global route
-on its estimate.
+spreads the SRAM row over the spine and was built from the floorplan
+through its detailed route (its routed row is the command's slack check
+alone on the route database), the second writes the partition's views with each corner's clock transition
+and was built from the clock tree to the global route, judged on its
+estimate.
