@@ -503,6 +503,14 @@ without wire. `make signoff` at e93eb49 then ran from 01:22 UTC
   The clock report fails on core_clk as before (492.8 to 625.2 ps, skew
   132.4 ps).
 
+After the partition's run, both levels were judged again in the same
+folder, each with its own output folder: the top at commit 9b81738
+(`patience = 3`), SIGNOFF OPEN, 26 passed, open on routing, LVS and
+slack, with `record` passing and the constraint audit finished; and with
+`--release` at commit c07055a, the partition SIGNOFF PASS (27 checks) and
+the top SIGNOFF FAIL, 26 passed, failed on routing, LVS and slack, whose
+pending rows the release bars do not admit.
+
 The probes of the same day are recorded in `fcu_top_spread_probe` (the
 SRAM row spread over the spine: no overflow at the global route) and
 `fcu_top_views_probe` (the partition views with each corner's clock

@@ -36,7 +36,8 @@ the top judged again at commit 9b81738 after the command's constraint
 audit had timed out on a shared machine. The partition is signed off:
 SIGNOFF PASS (27 checks), also with `--release`, and its scan shift
 passes. The top is not: SIGNOFF OPEN (26 checks pass), open on routing,
-LVS and slack, each in `signoff/pending` with its attempts:
+LVS and slack, each in `signoff/pending` with its attempts (with
+`--release`, SIGNOFF FAIL on those three):
 
 - routing and LVS: 27 router markers, all but two at the upper pin-side
   corner of the bank 3 SRAM, and 7 shorts there;
@@ -89,7 +90,7 @@ except where a row names another run or commit.
 | `fcu_top` global route | no overflow | 37 edges (M4 18, M6 13, M2 5, M5 1) (open; the route admits 40); 0 with the SRAM row spread | `fcu_clean_signoff`; `fcu_top_spread_probe` |
 | `fcu_top` setup and hold, global route estimate | met | setup +14.5 ps (func, SS, repaired with a 40 ps margin); hold +10.0 ps (func, FF); 7,104 hold buffers | same |
 | `fcu_top` detailed route | no marker | 27 router markers after 12 iterations and 5 more in the stage `5_5_repair` (75 before it), at the upper pin-side corner of the bank 3 SRAM but two at bank 4 (open) | same |
-| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed: open on routing, LVS and slack (in `make signoff` at e93eb49 the constraint audit timed out, and sdc, exceptions, clocks, constrained and record failed) | same, commit 9b81738 |
+| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed: open on routing, LVS and slack; with `--release` SIGNOFF FAIL on those three (in `make signoff` at e93eb49 the constraint audit timed out, and sdc, exceptions, clocks, constrained and record failed) | same, commits 9b81738 and c07055a |
 | `fcu_top` logic checks | pass | rtl, equiv, gatesim, bench, coverage, mutants, crossings and structure pass | same |
 | `fcu_top` setup, the command's extraction | met | -33.1 ps on 92 of 13,708 endpoints (func, SS), from two registers on one late leaf; met at TT, FF and in mode shift (open) | same |
 | `fcu_top` hold, the command's extraction | met | met in both modes at every corner, +0.29 ps at FF | same |
