@@ -36,12 +36,19 @@ estimate_parasitics -placement
 # In mode shift the divider is bypassed, so the cfg_clk registers would run
 # about 300 ps ahead of the core_clk registers, and cfg_clk_out, which the
 # tester samples like any output, ahead of the registers' mean. Buffers
-# ahead of the test input of the cfg_clk multiplexer bring the two trees
-# level, in steps of about 40 ps, before hold is repaired. The step count
-# is rounded, not truncated: in run fcu_top_turn_hold the last 31.6 ps of
-# the gap stayed open, and cfg_clk_out missed hold at FF by 5.7 ps at
-# sign-off. The hold repair mends the tester inputs into the cfg_clk
-# registers that a late step moves.
+# ahead of the test input of the cfg_clk multiplexer, in steps of about
+# 40 ps, bring the cfg_clk registers level with the later of two means,
+# before hold is repaired: that of the top's own registers, which the top's
+# sign-off takes as the tester's reference, and that of the partitions'
+# registers (pin arrival plus the view's own tree, each pin weighted by the
+# registers behind it), which dominate the 47,392 registers of flat timing
+# and set its reference there. Rounded to
+# the top's mean alone, the last 31.6 ps of the gap stayed open in run
+# fcu_top_turn_hold (cfg_clk_out -5.7 ps of hold at FF at sign-off), and in
+# run fcu_clean_signoff flat timing read -8.1 ps at cfg_clk_out against a
+# partition register at the flat mean. The step count is therefore rounded
+# up. The hold repair mends the tester inputs into the cfg_clk registers
+# that a late step moves.
 proc tree_sinks {net} {
     set sinks {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -75,12 +82,26 @@ if {$mode eq "shift"} {
     lassign [$cfg_mux getLocation] mux_x mux_y
     set location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
     set delay_cell BUFx4_ASAP7_75t_[dict get $kit_vt_tags [lindex $kit_vts 0]]
+    set port_pins [partition_clock_pins test_clk]
+    if {![llength $port_pins]} {
+        stage_fail "no partition clock pin is reached from test_clk"
+    }
     for {set round 1} {$round <= 12} {incr round} {
         set cfg_mean  [mean_arrival $cfg_pins]
         set core_mean [mean_arrival $core_pins]
-        puts [format "round %d: cfg_clk registers %.1f ps, core_clk registers %.1f ps (%d and %d)" \
-                  $round $cfg_mean $core_mean [llength $cfg_pins] [llength $core_pins]]
-        set steps [expr {int(round(($core_mean - $cfg_mean) / 40.0))}]
+        set port_sum 0.0
+        set port_count 0
+        foreach pin $port_pins {
+            set pin_name [get_property $pin lib_pin_name]
+            set weight [expr {$pin_name eq "core_clk" ? [lindex $port_registers 0] : [lindex $port_registers 1]}]
+            set port_sum [expr {$port_sum + $weight * ([arrival $pin] + [port_tree_mean $pin_name])}]
+            incr port_count $weight
+        }
+        set port_mean [expr {$port_sum / $port_count}]
+        set target [expr {max($core_mean, $port_mean)}]
+        puts [format "round %d: cfg_clk registers %.1f ps, core_clk registers %.1f ps (%d and %d), partition registers %.1f ps (%d pins)" \
+                  $round $cfg_mean $core_mean [llength $cfg_pins] [llength $core_pins] $port_mean [llength $port_pins]]
+        set steps [expr {int(ceil(($target - $cfg_mean) / 40.0))}]
         if {$steps < 1} break
         for {set step 0} {$step < $steps} {incr step} {
             set test_input [get_pins -of_objects $mux_cell -filter "lib_pin_name == B1"]

@@ -52,9 +52,15 @@ set merge_pattern *merge*
 # arbiters and the hold buffers of their pins. Pairs stand back to back,
 # west to east, with the local and merge state nearest the depth report and
 # register ports. A number is a reach bank.
+# At a back gap of 6.048 um the row spanned x 89.7 to 274.8 um, and the
+# bank and ingress logic crowded the bands above and below banks 2 to 4:
+# the global route overflowed by 37 edges at x 176 to 218 um, and the
+# detailed route left 73 markers at the top corners of banks 3 and 4. The
+# gap is three times that now (row from x 65.5 to 299.0 um), so that the
+# crowded logic can stand between the middle banks at full routing height.
 set sram_pairs    {{local merge} {0 1} {2 3} {4 5} {6 7}}
 set pin_channel   12.096
-set back_gap      6.048
+set back_gap      18.144
 set macro_halo    1.080
 
 # Macro pin layers to put on the top's tracks, most important first: the
@@ -88,6 +94,12 @@ set clock_layers  M4-M7
 set supply_nets   {VDD VSS}
 set tap_distance  25
 set place_density 0.60
+
+# Registers behind each partition clock pin: core_clk, then each lane
+# clock. Counted with all_registers on the partition's routed netlist
+# under its func SDC (run fcu_clean_signoff); they weight the partitions'
+# mean clock arrival in the shift hold stage.
+set port_registers {3019 590}
 
 # Fences for the crossbar stages: stage_1, stage_2, both or none. Stage 1
 # beside its partition took core_clk at placement from +8.7 to -257.9 ps,

@@ -383,15 +383,16 @@ dict for {name first_miss} $launches {
 # clean run's hierarchy read hold on the paths from the partitions'
 # outputs into the top 10 ps worse than the top did: u_port_5
 # upd_data_1[21] to g_ingress[11] skid_q[21] at FF, +6.2 ps at the top and
-# -3.8 ps flat. The view's clock-to-output arc there is 167.6 ps, and the
-# same path flat 156.8 ps from the same clock pin arrival: the fast view
-# is written with 40 ps of transition at the clock pins, where the top's
-# tree delivers about 19 ps at FF. Until the views are written with each
-# corner's transition, paths that start at a partition pin are held here
-# to edge_margin ps of hold: cells on them move one flavour slower, with
-# the setup guard kept through the cell and no loss of the worst setup or
-# hold. Only threshold voltage changes, so the reach is small where the
-# path's hold buffers are RVT already.
+# -3.8 ps flat. The view's clock-to-output arc there was 167.6 ps, and the
+# same path flat 156.8 ps from the same clock pin arrival, because
+# write_timing_model had put the late arrival into the fast view (run
+# record fcu_top_views_probe). The fast view now carries the early
+# arrival. Paths that start at a partition pin are still held here to
+# edge_margin ps of hold, for what a view still leaves out against flat
+# timing, which this stage does not measure: cells on them move one
+# flavour slower, with the setup guard kept through the cell
+# and no loss of the worst setup or hold. Only threshold voltage changes,
+# so the reach is small where the path's hold buffers are RVT already.
 set edge_margin 12.0
 set edge_limit  60
 
