@@ -73,6 +73,9 @@ flat-checks-bad:
 	$(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=fast FLAT_EDIT=tests/cases/scan_next_state_bad.tcl FLAT_REPORTS=$(FLAT)/bad/scan_next_state \
 	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/bad/scan_next_state.log 2>&1; test $$? -eq 2
 	grep -q "D still sets the next state with SE at 1" $(FLAT)/bad/scan_next_state.log
+	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=fast FLAT_EDIT=tests/cases/scan_next_state_bad.tcl FLAT_REPORTS=$(FLAT)/bad/scan_next_state_func \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/bad/scan_next_state_func.log 2>&1; test $$? -eq 2
+	grep -q "SI still sets the next state with SE at 0" $(FLAT)/bad/scan_next_state_func.log
 	$(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=fast FLAT_EDIT=tests/cases/scan_boundary_cut.tcl FLAT_REPORTS=$(FLAT)/bad/scan_boundary \
 	    FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/FF.spef FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/FF.spef \
 	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/bad/scan_boundary.log 2>&1; test $$? -eq 2

@@ -292,65 +292,75 @@ if {[info exists ::env(FLAT_EDIT)]} {
 }
 
 # ============================================================================
-# Scan flops' data inputs in mode shift
+# Scan flops' unused data input in each mode
 # ============================================================================
 
 # The kit's scan flop is a multiplexer ahead of its register. Its Liberty
 # gives the next state as (!D * !SE) + (!D * !SI) + (SE * !SI), which with
-# SE at 1 is !SI alone: D reaches no register. The SDC of mode shift holds
-# scan_en at 1, but the Liberty puts no condition on the setup and hold
-# checks at D, and the timer keeps them. In run fcu_clean_signoff every
-# flat hold miss of mode shift (-29.3 ps at FF on 183 endpoints) was such a
-# check, from a lane's read pointer into its synchronizer's first stage.
+# SE at 1 is !SI alone, and with SE at 0 is !D alone. The SDC of mode
+# shift holds scan_en at 1, and that of mode func holds it at 0, but the
+# Liberty puts no condition on the setup and hold checks at D and SI, and
+# the timer keeps both. In run fcu_clean_signoff every flat hold miss of
+# mode shift (-29.3 ps at FF on 183 endpoints) was such a check at D, from
+# a lane's read pointer into its synchronizer's first stage, and one of
+# the 25 misses of mode func was a check at SI (u_port_5 scan_out[3] into
+# g_ingress[11] skid_q[9], -1.2 ps).
 #
 # Each scan flop whose SE pin the timer's own constant propagation shows at
-# 1 loses its check arcs from CLK to D; a scan flop whose SE is not at 1
-# keeps them, and so does every other register. Each master's next state is
-# read from its Liberty file here and evaluated with SE at 1, so that a
-# master whose D still counts there stops the session. The check arcs are
-# disabled, so that no path exception is added.
+# the mode's value (1 in shift, 0 in func) loses its check arcs from CLK to
+# the input that the value leaves unread (D in shift, SI in func); a scan
+# flop whose SE is not at that value keeps them, and so does every other
+# register. Each master's next state is read from its Liberty file here and
+# evaluated with SE at the mode's value, so that a master whose dropped
+# input still counts there stops the session. The check arcs are disabled,
+# so that no path exception is added.
 set scan_note ""
 set held_data {}
 if {$mode eq "shift"} {
-    set held {}
-    set free 0
-    set masters {}
-    foreach pin [get_pins -quiet -hierarchical */SE] {
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {![string match SDFH* $master]} {
-            continue
+    lassign {1 D SI} held_value dropped kept
+} else {
+    lassign {0 SI D} held_value dropped kept
+}
+set held {}
+set free 0
+set masters {}
+foreach pin [get_pins -quiet -hierarchical */SE] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {![string match SDFH* $master]} {
+        continue
+    }
+    if {[sta::pin_sim_logic_value $pin] eq $held_value} {
+        lappend held $cell
+        dict set masters $master 1
+    } else {
+        incr free
+    }
+}
+if {![llength $held] && !$free} {
+    stop "no scan flop found"
+}
+foreach master [dict keys $masters] {
+    set expression [liberty_next_state [kit_libraries $corner] $master]
+    foreach other {0 1} {
+        set with_0 [liberty_value $expression [dict create $dropped 0 SE $held_value $kept $other]]
+        set with_1 [liberty_value $expression [dict create $dropped 1 SE $held_value $kept $other]]
+        if {$with_0 != $with_1} {
+            stop "$master: $dropped still sets the next state with SE at $held_value ($expression)"
         }
-        if {[sta::pin_sim_logic_value $pin] eq "1"} {
-            lappend held $cell
-            dict set masters $master 1
-        } else {
-            incr free
-        }
     }
-    if {![llength $held] && !$free} {
-        stop "no scan flop found"
-    }
-    foreach master [dict keys $masters] {
-        set expression [liberty_next_state [kit_libraries $corner] $master]
-        foreach si {0 1} {
-            set with_d0 [liberty_value $expression [dict create D 0 SE 1 SI $si]]
-            set with_d1 [liberty_value $expression [dict create D 1 SE 1 SI $si]]
-            if {$with_d0 != $with_d1} {
-                stop "$master: D still sets the next state with SE at 1 ($expression)"
-            }
-        }
-    }
-    if {[llength $held]} {
-        set_disable_timing -from CLK -to D $held
-    }
-    foreach pin [data_pins $held] {
+}
+if {[llength $held]} {
+    set_disable_timing -from CLK -to $dropped $held
+}
+foreach cell $held {
+    foreach pin [get_pins -of_objects $cell -filter "lib_pin_name == $dropped"] {
         dict set held_data [get_full_name $pin] 1
     }
-    set scan_note [format "mode shift: the D checks of %d scan flops with SE at 1 are left out; %d scan flops keep theirs" \
-                       [llength $held] $free]
-    puts "flat_timing: $scan_note"
 }
+set scan_note [format "mode %s: the %s checks of %d scan flops with SE at %s are left out; %d scan flops keep theirs" \
+                   $mode $dropped [llength $held] $held_value $free]
+puts "flat_timing: $scan_note"
 
 if {[info exists ::flat_session_only]} {
     return
@@ -459,8 +469,8 @@ foreach crossing $crossings {
     lassign $crossing title options
     set worst [find_timing_paths {*}$options -path_delay $delay -group_path_count 1]
     if {![llength $worst] && [dict size $held_data]} {
-        # A boundary whose every endpoint is a scan flop's D pin left out
-        # above has nothing to time in mode shift. Any other endpoint fails.
+        # A boundary whose every endpoint is a scan flop's input left out
+        # above has nothing to time in this mode. Any other endpoint fails.
         set endpoints [get_fanout -from [lindex $options 1] -endpoints_only -flat]
         set others {}
         foreach endpoint $endpoints {
@@ -469,10 +479,10 @@ foreach crossing $crossings {
             }
         }
         if {[llength $endpoints] && ![llength $others]} {
-            puts $summary [format "%-32s %10s  %s" $title none "every endpoint is a scan flop's D pin"]
+            puts $summary [format "%-32s %10s  %s" $title none "every endpoint is a scan flop's $dropped pin"]
             continue
         }
-        stop "no timed path for $title, with [llength $endpoints] endpoints, [llength $others] of them no scan flop's D pin"
+        stop "no timed path for $title, with [llength $endpoints] endpoints, [llength $others] of them no scan flop's $dropped pin"
     }
     if {![llength $worst]} {
         stop "no timed path for $title"
