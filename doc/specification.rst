@@ -176,7 +176,12 @@ in the column (section 7.7).
 
 The spine runs the full width between the rows. The ten SRAMs sit in one row at
 its middle with their pin edges toward their arbiters, and the sweep, merge and
-depth-report logic lies between them. The pin channel of the middle pair
+depth-report logic lies between them. The five pairs stand 18.144 um apart
+back to back, so that the row spans x 65.5 to 299.0 um: with 6.048 um the
+row spanned x 89.7 to 274.8 um, and the bank and ingress logic crowded the
+bands above and below the middle banks, where the global route overflowed
+by 37 edges and the detailed route left its markers (run records
+fcu_clean_signoff and fcu_top_spread_probe). The pin channel of the middle pair
 (banks 2 and 3) lies on the die's centre line, which the most spine wires
 cross, because a bank there would leave them only M6 over its 42 um height.
 The register port, depth reports, `core_clk`, `test_clk` and the resets enter
@@ -405,7 +410,7 @@ estimates above.
 The limit of 2.5% is shared between the levels, because their drops add at a
 partition's cells. The partition's own grid carries only its own current and
 gets 0.5%. The top's grid carries every partition's current and the 64 mW of
-the SRAMs (8 x 6 mW and 2 x 8 mW) in about 150 by 45 um, and gets 2.0%. The
+the SRAMs (8 x 6 mW and 2 x 8 mW) in about 234 by 45 um, and gets 2.0%. The
 top is fed on a 30 um grid of points on its M9 straps, the bump pitch assumed
 here, and a 15 um grid over the SRAM row.
 
