@@ -294,7 +294,14 @@ $(TOP)/5_5_repair.odb: $(TOP)/5_4_skew.odb flow/fcu_top/marker_repair.tcl $(TOP_
 	    REPAIR_ITERATIONS=5 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/fcu_top/marker_repair.tcl \
 	    2>&1 | tee $(TOP)/logs/5_5_repair.log
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/5_5_repair.odb
+# Hold buffers that the extracted wires show to be surplus come off the
+# setup misses that the ECO leaves, and their nets are routed again
+# (unbuffer.tcl)
+$(TOP)/5_6_unbuffer.odb: $(TOP)/5_5_repair.odb $(TOP)/5_5_repair.spef flow/fcu_top/unbuffer.tcl flow/fcu_top/vt_swaps.tcl \
+                          $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
+	$(call top_back_stage,unbuffer,5_6_unbuffer,FCU_THREADS=$(TOP_ROUTE_THREADS) UNBUFFER_INPUT=5_5_repair.odb UNBUFFER_OUTPUT=5_6_unbuffer.odb)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/5_6_unbuffer.odb
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/fcu_top/final.tcl $(TOP_BACK_TCL)
 	$(call top_back_stage,final,6_final)
