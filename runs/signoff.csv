@@ -24,16 +24,16 @@ fcu_top,bench_depth_flag_cycles,4
 fcu_top,bench_sweep_cycles,256
 fcu_top,bench_workload_end_ns,4434
 fcu_top,bench_workload_start_ns,433
-fcu_top,cell_area_um2,5012.5
+fcu_top,cell_area_um2,4989.9
 fcu_top,core_area_um2,91681
 fcu_top,die_area_um2,93027
 fcu_top,excepted_endpoints,296
 fcu_top,exceptions,16
-fcu_top,hold_slack_ns,0.000289
+fcu_top,hold_slack_ns,0.000194
 fcu_top,max_delays_ns,0.6
 fcu_top,period_ns,1
-fcu_top,power_mw,225.49
-fcu_top,setup_slack_ns,-0.033277
+fcu_top,power_mw,225.73
+fcu_top,setup_slack_ns,0.002123
 fcu_top,synth_cells,26872
 fcu_top,timed_endpoints,30048
-fcu_top,wire_length_um,5.3369e+05
+fcu_top,wire_length_um,5.1532e+05
