@@ -89,6 +89,9 @@ fcu_top_spread_probe   fcu_top     routed,       -22.0     -108.6    -8.3    0  
 fcu_top_views_probe    fcu_top     global        +9.9      0         n/a     35        n/a    views with each
                                    route         core_clk                                     corner's clock
                                                                                               transition
+fcu_spread_signoff     fcu_top     routed, ECO,  +2.1      0         +0.19   0         0      4,990 um2 cells;
+                                   sign-off      core_clk            fast                     SIGNOFF FAIL on
+                                   (e612edf)                                                  record only
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -171,3 +174,8 @@ through its detailed route (its routed row is the command's slack check
 alone on the route database), the second writes the partition's views with each corner's clock transition
 and was built from the clock tree to the global route, judged on its
 estimate.
+
+Run `fcu_spread_signoff` is `make signoff` at commits 0a86f4d and
+e612edf: the top built again with the SRAM row spread, the early fast
+view and the cfg_clk balance, then the stage `5_6_unbuffer`. Its row is
+the command's run on the top at e612edf.

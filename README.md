@@ -27,44 +27,31 @@ buffers in the 12 um east column at the spine's height.
 stands in this repository.** The RTL is frozen and both testbenches pass,
 with coverage and mutants above their bars at both levels.
 
-Every figure below comes from one build from a clean checkout, run
-`fcu_clean_signoff`: `make signoff` into an empty `build/` at commits
-d461cee and dd9001a built both levels, and later commits rebuilt only the
-top's stages after its ECO in the same folder. Its last judgement is
-`make signoff` at commit e93eb49, with the top's stage `5_5_repair`, and
-the top judged again at commit 9b81738 after the command's constraint
-audit had timed out on a shared machine. The partition is signed off:
-SIGNOFF PASS (27 checks), also with `--release`, and its scan shift
-passes. The top is not: SIGNOFF OPEN (26 checks pass), open on routing,
-LVS and slack, each in `signoff/pending` with its attempts (with
-`--release`, SIGNOFF FAIL on those three):
+The latest figures come from run `fcu_spread_signoff` (its record in
+`runs/`): `make signoff` at commit e612edf, in a build folder that began
+with the partition of run `fcu_clean_signoff` (built there from a clean
+checkout, sources unchanged since), so that make rebuilt the partition's
+views and the whole top. That top spreads the SRAM row over the spine,
+reads a fast partition view with early clock-to-output arcs, balances
+cfg_clk in mode shift to the partitions' registers too, and takes
+surplus hold buffers off its last setup misses (stage `5_6_unbuffer`).
 
-- routing and LVS: 27 router markers, all but two at the upper pin-side
-  corner of the bank 3 SRAM, and 7 shorts there;
-- slack: setup at SS -33.1 ps on 92 endpoints, launched by two registers
-  on one late leaf of the top's core_clk tree; hold is met.
+- `fcu_port`: SIGNOFF PASS (27 checks).
+- `fcu_top`: SIGNOFF FAIL, 28 checks passed, failed only on `record`,
+  whose figures were still those of run `fcu_clean_signoff`; they are
+  updated in `runs/signoff.csv` at this commit, and the command has not
+  run on the top since. Routing (0 markers), LVS, DRC, slack (setup +2.1
+  ps at SS, hold +0.19 ps at FF), IR drop (1.691%) and every other check
+  pass.
+- Own checks: scan shift of both levels, the four-state reset
+  simulation, the SLVT share, the Gray report, the flat clock report
+  (core_clk skew 81.5 ps, latency 588.6 ps), the summed IR drop (2.060%)
+  and the hand-off pass. Flat timing misses func SS setup by -11.0 ps on
+  12 endpoints, from the `tx_ready` inputs into the partitions' token
+  bucket registers; func FF hold and both shift corners are met.
 
-Of the project's own checks on the same build, scan shift of both
-levels, the four-state reset simulation, the SLVT share, the Gray report,
-the summed IR drop (2.139%) and the hand-off pass; flat timing of the
-hierarchy and the flat clock report fail (core_clk skew 132.4 ps against
-100 ps).
-
-Two probes on copies of that build point to the next build of the top
-(run records `fcu_top_spread_probe` and `fcu_top_views_probe`). Spreading
-the SRAM row over the spine (18.144 um between pairs in place of 6.048 um)
-takes the global route's overflow from 37 edges to 0 and the top
-registers' clock arrivals from 515.9 to 612.6 ps to 533.0 to 596.5 ps on
-the global route's estimate, and its detailed route ends with no marker
-after 9 iterations, with setup at -22.0 ps before any ECO against -41.8
-ps on the clean route. The func FF hold misses of flat timing come
-from the partition's fast view, whose clock-to-output arcs carry the
-late arrival, not from the clock transition that its ports assume.
-
-Release 1.0 waits for a build of the top with those changes. Every miss
-but one has three recorded attempts; the flat shift hold of
-`cfg_clk_out` (-8.1 ps at FF), which flat timing showed only once the
-scan flops' D checks left mode shift, has two.
+The table below still gives run `fcu_clean_signoff`'s figures where a
+row names it; rows that name `fcu_spread_signoff` are this run's.
 
 ## Targets and results
 
@@ -78,7 +65,7 @@ except where a row names another run or commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed; SIGNOFF PASS with `--release` | `fcu_clean_signoff`, commits e93eb49 and c07055a |
+| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 where `lock` applies, first run); SIGNOFF PASS with `--release` at c07055a | `fcu_spread_signoff`; `fcu_clean_signoff` |
 | `fcu_port` setup and hold, routed | met in both modes at SS, TT and FF | setup +1.2 ps (func, SS); hold +8.7 ps (func and shift, FF) | same |
 | `fcu_port` slew, capacitance | Liberty and SDC | worst slew 281.2 ps against 320 ps; capacitance met | same |
 | `fcu_port` routing, DRC and LVS | no marker | 0 router markers, 0 DRC markers outside the stock rules, LVS passes | same |
@@ -87,23 +74,23 @@ except where a row names another run or commit.
 | `fcu_port` cells and outline | about 24,000; at most 6,650 um2 | 24,493 synthesized; 4,259.4 um2 of cells; die 6,644.4 um2 | same |
 | `fcu_top` outline | at most 93,100 um2, channels and column at most 12 um | 381.132 x 244.080 um = 93,027 um2, east column 11.988 um | same |
 | `fcu_top` partition pins on tracks | every M4, M5 and M6 pin | floorplan check passes on both rows | `fcu_top_clock_mux`, `scripts/check_floorplan.tcl` |
-| `fcu_top` global route | no overflow | 37 edges (M4 18, M6 13, M2 5, M5 1) (open; the route admits 40); 0 with the SRAM row spread | `fcu_clean_signoff`; `fcu_top_spread_probe` |
+| `fcu_top` global route | no overflow | 0 edges; setup +26.6 ps (SS), hold +9.6 ps (FF) on the estimate, 8,595 hold buffers | `fcu_spread_signoff` |
 | `fcu_top` setup and hold, global route estimate | met | setup +14.5 ps (func, SS, repaired with a 40 ps margin); hold +10.0 ps (func, FF); 7,104 hold buffers | same |
-| `fcu_top` detailed route | no marker | 27 router markers after 12 iterations and 5 more in the stage `5_5_repair` (75 before it), at the upper pin-side corner of the bank 3 SRAM but two at bank 4 (open) | same |
-| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed: open on routing, LVS and slack; with `--release` SIGNOFF FAIL on those three (in `make signoff` at e93eb49 the constraint audit timed out, and sdc, exceptions, clocks, constrained and record failed) | same, commits 9b81738 and c07055a |
+| `fcu_top` detailed route | no marker | 0 markers after 11 iterations; 0 after the stage `5_6_unbuffer` | `fcu_spread_signoff` |
+| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed, failed only on `record` (figures of the run before; updated at this commit, not judged again) | `fcu_spread_signoff`, commit e612edf |
 | `fcu_top` logic checks | pass | rtl, equiv, gatesim, bench, coverage, mutants, crossings and structure pass | same |
-| `fcu_top` setup, the command's extraction | met | -33.1 ps on 92 of 13,708 endpoints (func, SS), from two registers on one late leaf; met at TT, FF and in mode shift (open) | same |
-| `fcu_top` hold, the command's extraction | met | met in both modes at every corner, +0.29 ps at FF | same |
+| `fcu_top` setup, the command's extraction | met | +2.1 ps (func, SS); met at every corner and mode | `fcu_spread_signoff`, commit e612edf |
+| `fcu_top` hold, the command's extraction | met | met in both modes at every corner, +0.19 ps at FF | `fcu_spread_signoff`, commit e612edf |
 | `fcu_top` slew, capacitance | Liberty and SDC | met | same |
-| `fcu_top` IR drop at the bump points | 2% | 1.770% | same |
-| `fcu_top` routing and LVS | no marker, pass | routing 11 of 15 items fail at the 27 markers; LVS 6 of 7 items, 7 shorts at those markers (open) | same |
+| `fcu_top` IR drop at the bump points | 2% | 1.691% | `fcu_spread_signoff`, commit e612edf |
+| `fcu_top` routing and LVS | no marker, pass | both pass | `fcu_spread_signoff`, commit e612edf |
 | `fcu_top` DRC | no marker outside the stock rules | 0 on 195 of 975 windows | same |
 | `fcu_top` clock trees, the command's clocks check | 60 ps clock slew, port skew | 13 of 13 items pass; clock slew 50.6 ps, port skew 45.4 ps | same, commit 9b81738 |
-| flat timing of the hierarchy | met in both modes at SS and FF | func SS setup -33.1 ps on 92 endpoints (the top's own); func FF hold -2.9 ps on 25 endpoints from the partitions' outputs, whose fast view carries the late clock-to-output arrival; shift SS met; shift FF hold -8.1 ps on 2 endpoints (`cfg_clk_out`, and one scan path from a partition by the same view cause), with the D checks of the 47,392 scan flops held on SI left out (open) | `fcu_clean_signoff` |
-| Gray report, flat at SS | 64 buses, 600 ps, spread 200 ps | 64 buses pass | same, `runs/fcu_clean_signoff_gray_report.rst` |
-| clock report, flat | core 600 ps, skew 100 ps; lanes 350 ps, skew 80 ps; cfg_clk 420 ps | core_clk 492.8 to 625.2 ps, skew 132.4 ps, set by the top's own registers (open); lanes skew at most 7.1 ps, latency at most 249.6 ps; cfg_clk 331.9 ps | same |
+| flat timing of the hierarchy | met in both modes at SS and FF | func SS setup -11.0 ps on 12 endpoints, from the `tx_ready` inputs into the partitions' token bucket registers (open); func FF hold, shift SS and shift FF met | `fcu_spread_signoff`, commit e612edf |
+| Gray report, flat at SS | 64 buses, 600 ps, spread 200 ps | 64 buses pass | same, `runs/fcu_spread_signoff_gray_report.rst` |
+| clock report, flat | core 600 ps, skew 100 ps; lanes 350 ps, skew 80 ps; cfg_clk 420 ps | pass: core_clk 507.2 to 588.6 ps over 28,604 sinks, skew 81.5 ps; every lane and cfg_clk within limits | same |
 | scan shift, four-state reset simulation | pass | scan shift passes through every chain of both levels (5,357 and 47,392 registers); reset simulation passes on both final netlists | same |
-| summed IR drop | 2.5% | 2.139% (partition 0.369%, top 1.770%) | same |
+| summed IR drop | 2.5% | 2.060% (partition 0.369%, top 1.691%) | `fcu_spread_signoff` |
 | SLVT share, each level | 35% or less | 0% at both levels (0 of 39,040 cells at the top): the flow uses LVT and RVT only | same |
 | cell bus cycles, partition | exactly 2 | 2 | partition testbench |
 | cell bus cycles, top | exactly 16 | 16 | top testbench |
@@ -179,7 +166,7 @@ Verilog and, for `make model`, rumur (Debian package `rumur`).
 | `port-views` | partition LEF and Liberty, one corner a session |
 | `port-check`, `port-early`, `port-signoff` | floorplan rules, early and whole sign-off of the partition |
 | `top-synth`, `top-floorplan`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-early` | top stages and early sign-off |
-| `top-eco`, `top-skew-bad` | the top's ECO (its two later stages, `5_4_skew` for hold at the partitions' outputs and `5_5_repair` for five more router iterations, come with `top-final`); the edit list reader on a bad list |
+| `top-eco`, `top-skew-bad` | the top's ECO (its later stages, `5_4_skew` for hold at the partitions' outputs, `5_5_repair` for five more router iterations and `5_6_unbuffer` for surplus hold buffers on setup misses, come with `top-final`); the edit list reader on a bad list |
 | `top-cluster-probe`, `top-marker-probe` | probes, not stages: the router's marker cluster at the bank 3 SRAM routed again; more router iterations on the ECO's database |
 | `top-image`, `top-route-image`, `port-route-image` | layout pictures under `runs/` and `doc/` |
 | `signoff`, `signoff-port`, `signoff-top`, `handoff` | whole sign-off of every level and the hand-off views |
