@@ -37,12 +37,11 @@ cfg_clk in mode shift to the partitions' registers too, and takes
 surplus hold buffers off its last setup misses (stage `5_6_unbuffer`).
 
 - `fcu_port`: SIGNOFF PASS (27 checks).
-- `fcu_top`: SIGNOFF FAIL, 28 checks passed, failed only on `record`,
-  whose figures were still those of run `fcu_clean_signoff`; they are
-  updated in `runs/signoff.csv` at this commit, and the command has not
-  run on the top since. Routing (0 markers), LVS, DRC, slack (setup +2.1
-  ps at SS, hold +0.19 ps at FF), IR drop (1.691%) and every other check
-  pass.
+- `fcu_top`: SIGNOFF PASS, 30 checks, in the command's whole run on the
+  same databases at commit 65106bb (`runs/signoff.csv` updated; the
+  `make signoff` run at e612edf had failed only `record`, on the old
+  figures). Setup +2.1 ps at SS, hold +0.19 ps at FF, routing, LVS, DRC
+  and IR drop (1.691%) pass.
 - Own checks: scan shift of both levels, the four-state reset
   simulation, the SLVT share, the Gray report, the flat clock report
   (core_clk skew 81.5 ps, latency 588.6 ps), the summed IR drop (2.060%)
