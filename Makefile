@@ -55,7 +55,7 @@ endef
 
 .PHONY: FORCE port-synth port-floorplan port-taps port-pdn port-pins port-swap port-gpl port-place \
         port-scan port-cts port-shift port-grt port-route port-eco port-final port-gds port-timing port-final-timing \
-        port-views port-check port-check-bad port-early port-image port-grt-image port-route-image port-ci \
+        port-views port-views-bad port-check port-check-bad port-early port-image port-grt-image port-route-image port-ci \
         port-scan-shift port-scan-shift-bad port-signoff port-clean
 
 port-synth:     $(PORT)/1_synth.v
@@ -175,10 +175,20 @@ $(PORT)/reports/%_shift.summary: $(PORT)/%.odb flow/fcu_port/timing.tcl constrai
 
 # Views for the top, one corner a session, from the routed database so that
 # they carry the built trees' latency
-$(PORT)/views/fcu_port_%.lib: $(PORT)/$(PORT_VIEW_DB) flow/fcu_port/views.tcl constraints/fcu_port_func.sdc
+$(PORT)/views/fcu_port_%.lib: $(PORT)/$(PORT_VIEW_DB) flow/fcu_port/views.tcl flow/common/derated_checks.tcl \
+                          constraints/fcu_port_func.sdc
 	$(call port_pinned_stage,views,views_$*,VIEW_DB=$(PORT_VIEW_DB) VIEW_CORNER=$*)
 
 $(PORT)/views/fcu_port.lef: $(PORT)/views/fcu_port_slow.lib
+
+# The derated input checks stop on a view whose check table is not the
+# model's own path
+port-views-bad: $(PORT)/$(PORT_VIEW_DB)
+	@mkdir -p build/views_bad
+	! $(PORT_ENV) VIEW_DB=$(PORT_VIEW_DB) VIEW_CORNER=slow VIEW_DIR=build/views_bad \
+	    VIEW_EDIT=tests/cases/views_table_bad.tcl openroad -no_init -exit -threads 6 flow/fcu_port/views.tcl \
+	    2>&1 | tee build/views_bad/views.log
+	grep -q "tx_ready_0 core_clk setup rise: the arc measured without derate is" build/views_bad/views.log
 
 # Floorplan rules, sign-off's early checks and the picture
 port-check: $(PORT)/$(PORT_CI_DB)

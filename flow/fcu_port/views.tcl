@@ -5,6 +5,7 @@
 source flow/common/kit.tcl
 source flow/fcu_port/settings.tcl
 source flow/fcu_port/backend.tcl
+source flow/common/derated_checks.tcl
 
 # One corner a session, because with several loaded every view gets the
 # slow corner's clock-to-output. The SDC leaves out its driving cells here,
@@ -12,6 +13,10 @@ source flow/fcu_port/backend.tcl
 set corner $::env(VIEW_CORNER)
 set stage  [file rootname $::env(VIEW_DB)]
 set ::env(FCU_VIEWS) 1
+
+# The views go to build/fcu_port/views, or to VIEW_DIR for the bad case,
+# whose VIEW_EDIT script alters the model before its checks are moved.
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]
 
 read_kit $corner
 read_db $build/$::env(VIEW_DB)
@@ -27,12 +32,12 @@ set routed [expr {[string index $stage 0] >= 5 && $stage ne "5_1_grt"}]
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 kit_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-file mkdir $build/views
+file mkdir $views
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $build/views/${design}_$corner.spef
-    read_spef $build/views/${design}_$corner.spef
+    write_spef $views/${design}_$corner.spef
+    read_spef $views/${design}_$corner.spef
     read_sdc $func_sdc
 } else {
     read_sdc $func_sdc
@@ -44,7 +49,23 @@ if {$routed} {
 # the views had assumed an ideal edge. The partition's own tree was then
 # about 19 ps later at FF in flat timing than in its view.
 set_input_transition 40 [get_ports {core_clk rx_lane_clk_*}]
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# ============================================================================
+# Derated input checks in every view
+# ============================================================================
+
+# On run fcu_spread_signoff the slow view's setup arc at tx_ready_0 read
+# 105.2 ps, and flat timing the same path 127.1 ps (data 270.0 ps at 1.05,
+# library setup 18.5 ps, capture clock 161.4 ps at 0.95): write_timing_model
+# leaves the derates out of every check arc, and the 21.9 ps that the top's
+# sign-off did not see were the flat miss at the tx_ready inputs. The
+# checks are moved by flow/common/derated_checks.tcl.
+
+if {[info exists ::env(VIEW_EDIT)]} {
+    source $::env(VIEW_EDIT)
+}
+derated_input_checks $views/${design}_$corner.lib
 
 # ============================================================================
 # Early clock-to-output arcs in the fast view
@@ -185,8 +206,8 @@ proc early_clock_arcs {library} {
 }
 
 if {$corner eq "fast"} {
-    early_clock_arcs $build/views/${design}_$corner.lib
+    early_clock_arcs $views/${design}_$corner.lib
 }
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

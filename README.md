@@ -162,7 +162,7 @@ Verilog and, for `make model`, rumur (Debian package `rumur`).
 |---|---|
 | `port-synth`, `port-floorplan`, `port-gpl`, `port-place`, `port-timing` | partition stages |
 | `port-scan`, `port-cts`, `port-shift`, `port-grt`, `port-route`, `port-eco`, `port-final`, `port-gds` | partition back end, ECO included |
-| `port-views` | partition LEF and Liberty, one corner a session |
+| `port-views`, `port-views-bad` | partition LEF and Liberty, one corner a session, with derated input checks; the check of those tables on a view whose table was altered |
 | `port-check`, `port-early`, `port-signoff` | floorplan rules, early and whole sign-off of the partition |
 | `top-synth`, `top-floorplan`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-early` | top stages and early sign-off |
 | `top-eco`, `top-skew-bad` | the top's ECO (its later stages, `5_4_skew` for hold at the partitions' outputs, `5_5_repair` for five more router iterations and `5_6_unbuffer` for surplus hold buffers on setup misses, come with `top-final`); the edit list reader on a bad list |
