@@ -175,7 +175,7 @@ $(PORT)/reports/%_shift.summary: $(PORT)/%.odb flow/fcu_port/timing.tcl constrai
 
 # Views for the top, one corner a session, from the routed database so that
 # they carry the built trees' latency
-$(PORT)/views/fcu_port_%.lib: $(PORT)/$(PORT_VIEW_DB) flow/fcu_port/views.tcl flow/common/derated_checks.tcl \
+$(PORT)/views/fcu_port_%.lib: $(PORT)/$(PORT_VIEW_DB) flow/fcu_port/views.tcl flow/fcu_port/derated_checks.tcl \
                           constraints/fcu_port_func.sdc
 	$(call port_pinned_stage,views,views_$*,VIEW_DB=$(PORT_VIEW_DB) VIEW_CORNER=$*)
 

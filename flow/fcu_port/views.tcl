@@ -5,7 +5,7 @@
 source flow/common/kit.tcl
 source flow/fcu_port/settings.tcl
 source flow/fcu_port/backend.tcl
-source flow/common/derated_checks.tcl
+source flow/fcu_port/derated_checks.tcl
 
 # One corner a session, because with several loaded every view gets the
 # slow corner's clock-to-output. The SDC leaves out its driving cells here,
@@ -60,7 +60,7 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 # library setup 18.5 ps, capture clock 161.4 ps at 0.95): write_timing_model
 # leaves the derates out of every check arc, and the 21.9 ps that the top's
 # sign-off did not see were the flat miss at the tx_ready inputs. The
-# checks are moved by flow/common/derated_checks.tcl.
+# checks are moved by flow/fcu_port/derated_checks.tcl.
 
 if {[info exists ::env(VIEW_EDIT)]} {
     source $::env(VIEW_EDIT)

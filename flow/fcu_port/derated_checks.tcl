@@ -9,7 +9,8 @@
 # check table twice, with the session's derates and without, and moves the
 # table by the difference. The measurement without derate must give the
 # table's own value, so that the move is known to be taken on the model's
-# own path. The session's derates are unset afterwards.
+# own path. The session's derates are unset afterwards. The file is kept
+# out of flow/common, whose files every stage of both levels depends on.
 
 # The input check tables of a Liberty file, in order: pin, clock, check,
 # data edge
