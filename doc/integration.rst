@@ -39,7 +39,9 @@ File                                   Made from
                                        final database
 `LEVEL_*.lib` (slow, typical, fast)    `write_timing_model` on the final database with
                                        extracted wires, one corner a session, from the
-                                       func SDC read without driving cells
+                                       func SDC read without driving cells; the check
+                                       arcs then carry the derates, and the partition's
+                                       fast view the early clock-to-output (section 9)
 `LEVEL.v`, `LEVEL.pg.v`                sign-off's export of the final database, without
                                        and with supply pins, physical cells left out
 `LEVEL_*.spef` (SS, TT, FF)            sign-off's extraction of the final database
@@ -412,13 +414,25 @@ corner. They leave out the items below.
   the pin. The partition's clock ports are given 40 ps of transition; the
   top delivers 44 to 64 ps of core_clk transition there at FF and 51 to 72
   ps at SS (run `fcu_top_views_probe`).
-- Early clock-to-output. Each view's clock-to-output arcs carry the late
-  arrival at the outputs, also in the fast view, so hold at the top reads
-  paths from a partition output 10 to 17 ps better than flat timing does
-  (run `fcu_top_views_probe`).
+- Early clock-to-output in the top's views. `write_timing_model` gives
+  every clock-to-output arc the late arrival, also in the fast view, so
+  hold read through a view is 10 to 17 ps better than flat timing (run
+  `fcu_top_views_probe`, on the partition). The partition's fast view has
+  its arcs moved down by each output's late minus early arrival (6.1 to
+  12.9 ps); the top's fast view does not, and chip integration should
+  leave that margin on hold from the top's outputs.
 - Power. The views have no leakage or internal power groups.
 - The outline. The `area` attribute is the cell area, and the LEF gives the
   outline.
+
+The views do carry the derates inside each check arc. `write_timing_model`
+writes each input's setup and hold arc without the 5% derate of the
+constraints, and a level that reads a view derates no check arc, so every
+check table of both levels' views is moved by the derate of its own path,
+measured with and without it on the same path (partition, slow view: setup
++6.5 to +26.0 ps, hold +12.9 to +20.2 ps; top, slow view on run
+`fcu_spread_signoff`'s database: setup +3.1 to +35.7 ps, hold +5.6 to
++36.4 ps; run `fcu_derated_views`).
 
 The views do carry the extracted wires of the final database, written out
 and read back, since the timer does not see an extraction otherwise, and

@@ -469,9 +469,16 @@ extraction read back and 40 ps of transition at its clock ports. Their
 clock-tree arcs and port arcs are therefore those of the routed partition
 as placed. The top delivers 51 to 72 ps of core_clk transition at SS and
 44 to 64 ps at FF there (run `fcu_top_views_probe`), which moves the arcs
-by less than a picosecond. The clock-to-output arcs carry the late
-arrival in every view, so the fast view reads hold at the top 10 to 17 ps
-better than flat timing on paths from a partition output.
+by less than a picosecond. `write_timing_model` gives every
+clock-to-output arc the late arrival, which would make the fast view read
+hold at the top 10 to 17 ps better than flat timing on paths from a
+partition output; the fast view's clock-to-output tables are therefore
+moved down by each output's late minus early arrival (6.1 to 12.9 ps).
+It also writes every input check arc without the 5% derate, and the top
+derates no check arc, so each check table of every view is moved by the
+derate of its own path: in the slow view setup by +6.5 to +26.0 ps and
+hold by +12.9 to +20.2 ps (run `fcu_derated_views`). Without that move
+the top read setup at `tx_ready_0` 21.9 ps better than flat timing.
 
 The `cfg_clk` leaves arrive up to about 170 ps before the top's `core_clk`
 leaves. Every `cfg_clk` to `core_clk` bit therefore needs that much hold

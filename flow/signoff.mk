@@ -130,7 +130,7 @@ handoff-bad:
 # the partition's views as written, never the copy that the tree stages
 # shift with PORT_PRE_TREE.
 $(TOP)/views/fcu_top_%.lib: $(TOP)/6_final.odb $(PORT_VIEWS)/fcu_port_%.lib $(PORT_VIEWS)/fcu_port.lef \
-                            flow/fcu_top/abstract.tcl $(TOP_TCL) constraints/fcu_top_func.sdc
+                            flow/fcu_top/abstract.tcl flow/fcu_port/derated_checks.tcl $(TOP_TCL) constraints/fcu_top_func.sdc
 	$(call top_back_stage,abstract,views_$*,PORT_VIEWS=$(PORT_VIEWS) FCU_CORNERS=$* VIEW_CORNER=$*)
 
 $(TOP)/views/fcu_top.lef: $(TOP)/views/fcu_top_slow.lib

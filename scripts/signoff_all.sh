@@ -102,7 +102,9 @@ else
     step gray_report make gray-report
     step clock_report make clock-report
     step ir_sum make ir-sum
-    step handoff make handoff
+    # The top's three timing views measure their check arcs for about 16
+    # minutes each, so they are written side by side.
+    step handoff make -j 3 handoff
 fi
 
 echo "$passed passed, $failed failed"
