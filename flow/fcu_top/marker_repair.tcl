@@ -60,6 +60,69 @@ detailed_route -output_drc $build/reports/${step}_drc.rpt -droute_end_iter $iter
 set after [marker_count $block]
 set unrouted_after [unrouted $block]
 puts "markers after: $after ([expr {[clock seconds] - $started}] s); signal nets without wire: $unrouted_after"
+
+# Markers that the iterations leave are routed anew with their neighbours.
+# In run fcu_derated_views the iterations took the markers from 18 to 4,
+# all at one end-of-line spacing between two nets on M2 in the west margin
+# (x 5.55 um, y 207.27 um), and ten more iterations of the next stage left
+# them as they were. The wires of every signal net whose route guides meet
+# a marker's box grown by 1 um are removed, the incremental global route
+# guides those nets again, and the detailed router lays them anew.
+proc marker_boxes {block grow} {
+    set boxes {}
+    set category [$block findMarkerCategory DRC]
+    if {$category eq "NULL"} {
+        return {}
+    }
+    foreach sub [$category getMarkerCategories] {
+        foreach marker [$sub getMarkers] {
+            set box [$marker getBBox]
+            lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                               [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+        }
+    }
+    return $boxes
+}
+
+proc nets_through {block windows} {
+    set chosen {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            foreach window $windows {
+                lassign $window wx1 wy1 wx2 wy2
+                if {[$box xMax] >= $wx1 && [$box xMin] <= $wx2 && [$box yMax] >= $wy1 && [$box yMin] <= $wy2} {
+                    dict set chosen [$net getName] $net
+                    break
+                }
+            }
+            if {[dict exists $chosen [$net getName]]} break
+        }
+    }
+    return $chosen
+}
+
+if {$stage && $after} {
+    set windows [marker_boxes $block [ord::microns_to_dbu 1.0]]
+    set chosen [nets_through $block $windows]
+    puts "markers left: $after; signal nets through them, routed anew: [dict size $chosen] ([join [dict keys $chosen] { }])"
+    if {[dict size $chosen]} {
+        set before_reroute $after
+        grt::set_allow_congestion 1
+        global_route -start_incremental
+        dict for {name net} $chosen {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental -allow_congestion
+        set started [clock seconds]
+        detailed_route -output_drc $build/reports/${step}_drc.rpt -droute_end_iter $iterations -verbose 1
+        set after [marker_count $block]
+        set unrouted_after [unrouted $block]
+        puts "markers after the nets were routed anew: $after, $before_reroute before\
+              ([expr {[clock seconds] - $started}] s); signal nets without wire: $unrouted_after"
+    }
+}
 set worse [expr {$after >= $before || $unrouted_after > $unrouted_before}]
 if {$stage && $worse} {
     puts "marker repair: the markers did not fall or a net lost its wire; the input passes on"
