@@ -61,66 +61,68 @@ set after [marker_count $block]
 set unrouted_after [unrouted $block]
 puts "markers after: $after ([expr {[clock seconds] - $started}] s); signal nets without wire: $unrouted_after"
 
-# Markers that the iterations leave are routed anew with their neighbours.
-# In run fcu_derated_views the iterations took the markers from 18 to 4,
-# all at one end-of-line spacing between two nets on M2 in the west margin
-# (x 5.55 um, y 207.27 um), and ten more iterations of the next stage left
-# them as they were. The wires of every signal net whose route guides meet
-# a marker's box grown by 1 um are removed, the incremental global route
-# guides those nets again, and the detailed router lays them anew.
-proc marker_boxes {block grow} {
-    set boxes {}
-    set category [$block findMarkerCategory DRC]
-    if {$category eq "NULL"} {
-        return {}
-    }
-    foreach sub [$category getMarkerCategories] {
-        foreach marker [$sub getMarkers] {
-            set box [$marker getBBox]
-            lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
-                               [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
-        }
-    }
-    return $boxes
-}
-
-proc nets_through {block windows} {
-    set chosen {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            foreach window $windows {
-                lassign $window wx1 wy1 wx2 wy2
-                if {[$box xMax] >= $wx1 && [$box xMin] <= $wx2 && [$box yMax] >= $wy1 && [$box yMin] <= $wy2} {
-                    dict set chosen [$net getName] $net
-                    break
+# Markers that the iterations leave: their own nets are routed anew. In run
+# fcu_derated_views the iterations took the markers from 18 to 4, all one
+# end-of-line spacing between two nets on M2 in the west margin (x 5.55 um,
+# y 207.27 um), which ten more iterations of the next stage left as they
+# were. Routing anew every net whose guides met those markers grown by
+# 1 um (345 nets, the cell bus among them) left 301 markers after four
+# iterations, so only the nets that the router's report names for each
+# marker are routed anew. The iterations' result is written first and is
+# kept unless the new route has fewer markers and no net without wire.
+proc marker_nets {report} {
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    dict set names $name 1
                 }
             }
-            if {[dict exists $chosen [$net getName]]} break
         }
     }
-    return $chosen
+    close $file
+    return [dict keys $names]
 }
 
-if {$stage && $after} {
-    set windows [marker_boxes $block [ord::microns_to_dbu 1.0]]
-    set chosen [nets_through $block $windows]
-    puts "markers left: $after; signal nets through them, routed anew: [dict size $chosen] ([join [dict keys $chosen] { }])"
-    if {[dict size $chosen]} {
+set rerouted 0
+if {$stage && $after && $after < $before && $unrouted_after <= $unrouted_before} {
+    global_connect
+    write_db $output
+    set names [marker_nets $build/reports/${step}_drc.rpt]
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+            puts "marker net $name: not a routed signal net, left"
+            continue
+        }
+        lappend nets $net
+    }
+    puts "markers left: $after; their nets, routed anew: [llength $nets] ([join $names { }])"
+    if {[llength $nets]} {
         set before_reroute $after
         grt::set_allow_congestion 1
         global_route -start_incremental
-        dict for {name net} $chosen {
+        foreach net $nets {
             odb::dbWire_destroy [$net getWire]
         }
         global_route -end_incremental -allow_congestion
         set started [clock seconds]
-        detailed_route -output_drc $build/reports/${step}_drc.rpt -droute_end_iter $iterations -verbose 1
-        set after [marker_count $block]
-        set unrouted_after [unrouted $block]
-        puts "markers after the nets were routed anew: $after, $before_reroute before\
-              ([expr {[clock seconds] - $started}] s); signal nets without wire: $unrouted_after"
+        detailed_route -output_drc $build/reports/${step}_reroute_drc.rpt -droute_end_iter $iterations -verbose 1
+        set rerouted_markers [marker_count $block]
+        set rerouted_unrouted [unrouted $block]
+        puts "markers after their nets were routed anew: $rerouted_markers, $before_reroute before\
+              ([expr {[clock seconds] - $started}] s); signal nets without wire: $rerouted_unrouted"
+        if {$rerouted_markers < $before_reroute && $rerouted_unrouted <= $unrouted_before} {
+            set after $rerouted_markers
+            set rerouted 1
+        } else {
+            puts "marker repair: the new route is kept out; the iterations' result stands"
+            puts "marker repair: markers fell from $before to $after"
+            exit
+        }
     }
 }
 set worse [expr {$after >= $before || $unrouted_after > $unrouted_before}]
