@@ -179,3 +179,10 @@ Run `fcu_spread_signoff` is `make signoff` at commits 0a86f4d and
 e612edf: the top built again with the SRAM row spread, the early fast
 view and the cfg_clk balance, then the stage `5_6_unbuffer`. Its row is
 the command's run on the top at e612edf.
+
+Run `fcu_derated_views` traces the flat miss at the `tx_ready` inputs to
+the partition views' check arcs, which `write_timing_model` writes without
+derate, and is `make signoff` at commits 5505007, cae0a27 and 1da8671 in
+one clone and build folder: the partition's views written again with
+derated check arcs, and the top built again on them. Its rows are added
+once the top is judged.

@@ -1,0 +1,136 @@
+.. ============================================================================
+.. fcu_derated_views.rst  partition views with derated input checks
+.. ============================================================================
+
+==========================================================
+Partition views with derated input checks: the release run
+==========================================================
+
+1 The flat miss at the tx_ready inputs, traced
+==============================================
+
+Run `fcu_spread_signoff` left one miss: flat timing in mode func at SS,
+-11.0 ps on 12 endpoints, all from input ports `tx_ready_N` into the
+partitions' token bucket registers, where the top's own sign-off read the
+same paths met (+2.1 ps). The worst path, `tx_ready_8` to
+`u_port_4/g_link[0].u_token_bucket/count_q[3]`, read in both reports of
+that run (flat `func_slow/paths.rpt`, the command's `timing/func/SS/setup.rpt`):
+
+=====================================  ==============  ==============
+Term                                   Top sign-off    Flat timing
+=====================================  ==============  ==============
+reference clock pin of the port delay  536.5 ps        527.8 ps
+arrival at `u_port_4/tx_ready_0`       1,150.7 ps      1,141.9 ps
+`core_clk` at the partition pin        1,288.0 ps      1,288.0 ps
+partition: data path to D              (in the arc)    270.0 ps
+partition: library setup               (in the arc)    18.5 ps
+partition: tree to the register        (in the arc)    161.4 ps
+setup arc at the pin                   105.2 ps        127.1 ps
+slack                                  +2.1 ps         -11.0 ps
+=====================================  ==============  ==============
+
+Two terms differ:
+
+- The setup arc. The partition's slow view gives `tx_ready_0` a setup arc of
+  105.2 ps; the same path in flat timing takes 127.1 ps. Read in the
+  partition's own session on its final database (slow corner, the view's
+  SPEF), the worst path from `tx_ready_0` gives 126.3 ps with the
+  constraints' derates (data 267.3 ps, setup 18.5 ps, capture clock
+  159.5 ps) and 105.2 ps with the derates unset (254.6, 18.5 and
+  167.9 ps), the view's value to 0.01 ps. `write_timing_model` writes the
+  check arcs without derate, and the top derates no check arc, so the top
+  never saw the 5% on the partition's own data path and tree.
+- The reference of the port delay. The budgets count from the register
+  nearest the mean `core_clk` arrival (the command's `at_mean_arrival`).
+  The top's sign-off sees only the top's own registers (mean 536.5 ps), flat
+  timing every register of the hierarchy (527.8 ps), so flat timing starts
+  the port 8.7 ps earlier. This term favours flat timing on inputs and the
+  top on outputs; both stay as the command and the flat script define them.
+
+Over all 2,061 check tables of the partition's views the derates move the
+arcs as below (the partition's session on run `fcu_spread_signoff`'s
+database, both measurements on the same path):
+
+=========  ===========================  ===========================
+View       Setup arcs                   Hold arcs
+=========  ===========================  ===========================
+slow       +6.5 to +26.0 ps, mean 16.6  +12.9 to +20.2 ps, mean 15.7
+fast       +3.9 to +13.3 ps, mean 9.1   +7.6 to +11.4 ps, mean 8.6
+=========  ===========================  ===========================
+
+2 Fix
+=====
+
+`flow/fcu_port/views.tcl` now moves every input check table of each view by
+the difference between the arc measured with the constraints' derates and
+without (`flow/fcu_port/derated_checks.tcl`). The measurement without
+derate must give the table's own value within 0.1 ps, or the stage stops;
+on this database all 2,061 tables agreed within 0.016 ps. `make
+port-views-bad` adds 1 ps to one table before the check and was seen to
+stop:
+
+::
+
+   Error: views.tcl, 68 tx_ready_0 core_clk setup rise: the arc measured without derate is 105.16 ps, the table holds 106.15639
+
+`flow/fcu_top/abstract.tcl` does the same for the top's own views, which
+chip integration reads. A probe on run `fcu_spread_signoff`'s final top
+(slow view, its own session) moved 2,953 setup tables by +3.1 to +35.7 ps
+(mean 12.5) and 2,840 hold tables by +5.6 to +36.4 ps (mean 12.6); the
+measurement without derate gave every table's value within 0.001 ps and
+took 946 s, so `make signoff` now writes the three views side by side
+(`make -j 3 handoff`).
+
+3 Run
+=====
+
+`make signoff` in a fresh clone of commit 5505007, with
+`build/` linked to a folder that held only the partition of runs
+`fcu_clean_signoff` and `fcu_spread_signoff` (built from a clean checkout
+into an empty folder at commits d461cee and dd9001a; the partition's
+sources are unchanged since, and `scripts/stamp_sync.py` gave them their
+recorded dates), started at 16:11 UTC on 2026-12-23. (A start at commit
+3ef5a8f, 15:55 UTC, was stopped at the top's synthesis to take in the
+top's derated views; it had written the partition's views, which the
+second start kept.) make wrote the
+partition's views again and built the top from its synthesis to its GDS,
+then ran the command on both levels and the project's own checks.
+
+4 Top build
+===========
+
+The top's stages read views whose setup arcs are 6.5 to 26.0 ps larger,
+so the repair after the clock tree started from -51.6 ps on 127 endpoints
+at SS (against +8.5 ps after repair in run `fcu_spread_signoff`) and
+ended at +8.5 ps again. The hold stages inserted 1,734 buffers after the
+tree, 958 in the fast session and 6,077 in the shift session (5,487 in
+run `fcu_spread_signoff`, where the fast view's hold arcs were up to
+11.4 ps smaller), then 1,114 and 501 at the global route: 9,883 hold
+buffers in the global route's database.
+
+The global route ended with no overflow, setup +39.5 ps at SS and hold
+-10.8 ps on 5 endpoints at FF on its estimate (its stage gates pass). The
+detailed route (14 threads, 46 minutes, slowed by a CI run beside it)
+ended with 18 markers after 13 iterations: 16,863, 3,892, 3,513, 743,
+513, 419, 323, 231, 158, 91, 90, 90, 18.
+
+The ECO read the route's extraction: setup -27.3 ps on 21 endpoints and
+hold -2.5 ps on 2 in mode func (SS and FF), hold -7.5 ps on 10 in mode
+shift. Its threshold voltage swaps (36 for setup in mode func, 2 and 10
+for hold, 1 for slew) left setup at -8.5 ps on one endpoint,
+`u_port_1/tx_ready_0`, and hold met; `5_4_skew` found nothing to move.
+
+`5_5_repair` took the markers from 18 to 4 in five iterations. All four
+are one end-of-line spacing between two nets on M2 in the west margin
+(x 5.55 um, y 207.27 um). `5_6_unbuffer` then took one hold buffer off
+the path into `u_port_1/tx_ready_0` (setup -8.5 ps, hold 24.9 ps; 22.0 ps gained at SS,
+9.6 ps of hold given up), and its detailed route stood at the same 4
+markers for the iterations that ran before the run was stopped; the stage
+fails on any marker left, so the run could not have passed.
+
+Commit cae0a27 adds to `5_5_repair` a last step for markers that its
+iterations leave: the wires of every signal net whose route guides meet a
+marker grown by 1 um are removed, routed again by the incremental global
+route and laid by the detailed router. `make signoff` was started again
+at cae0a27 in the same clone and folder at 18:48 UTC; make kept every
+stage before `5_5_repair`.

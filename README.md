@@ -49,6 +49,13 @@ surplus hold buffers off its last setup misses (stage `5_6_unbuffer`).
   12 endpoints, from the `tx_ready` inputs into the partitions' token
   bucket registers; func FF hold and both shift corners are met.
 
+The flat miss is traced (run `fcu_derated_views`): `write_timing_model`
+writes the partition's input check arcs without the 5% derate, so the top
+read setup at `tx_ready_0` 21.9 ps better than flat timing. Both levels'
+views now carry derated check arcs (commit 63f3a88), and `make signoff`
+builds the top again on them; until that run is judged, the figures below
+stand.
+
 The table below still gives run `fcu_clean_signoff`'s figures where a
 row names it; rows that name `fcu_spread_signoff` are this run's.
 
