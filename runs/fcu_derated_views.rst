@@ -134,3 +134,13 @@ marker grown by 1 um are removed, routed again by the incremental global
 route and laid by the detailed router. `make signoff` was started again
 at cae0a27 in the same clone and folder at 18:48 UTC; make kept every
 stage before `5_5_repair`.
+
+At cae0a27 the step took 345 nets, every net whose guides met the
+markers grown by 1 um, the cell bus nets of the west margin among them;
+their new route stood at 949 markers after its first iteration and 271
+after its fifth, so the stage passed its input (18 markers) on, and the
+run was stopped. Commit 1da8671 routes anew only the nets that the
+router's report names for each marker left (here two), writes the
+iterations' result first and keeps the new route only if it has fewer
+markers and no net without wire. `make signoff` was started again at
+1da8671 at 19:24 UTC.
