@@ -144,3 +144,46 @@ router's report names for each marker left (here two), writes the
 iterations' result first and keeps the new route only if it has fewer
 markers and no net without wire. `make signoff` was started again at
 1da8671 at 19:24 UTC.
+
+5 Second start at 1da8671
+=========================
+
+- `5_5_repair`: 18 markers to 4 in five iterations (1,012 s); the two nets
+  that the report names (`net9933`, `net10282`) routed anew stood at 4
+  again, so the iterations' result was kept.
+- `5_6_unbuffer`: one hold buffer off the path into `u_port_1/tx_ready_0`
+  (setup -8.5 ps, hold 24.9 ps on the ECO's extraction; 22.0 ps gained at
+  SS, 9.6 ps of hold given up). Its detailed route, over the whole design,
+  ended with **0 markers** and no net without wire; the four markers of the
+  west margin went with the rerouted net.
+- The top's build step passed (2,900 s from `5_5_repair` to the GDS).
+- The partition: SIGNOFF PASS, 28 checks (`lock` applies in this clone),
+  in this start and in the first; `signoff run signoff/fcu_port.toml
+  --release` on the same build: SIGNOFF PASS, 28 checks.
+
+The run was then stopped by hand at 20:13 UTC, a minute after the top's
+judgement had started, on the mistaken reading that `5_6_unbuffer` was
+still failing on its markers. Its remaining steps were run by hand from
+20:14 UTC with the same commands that `scripts/signoff_all.sh` uses: the
+command on the top (`-j 8`), then scan shift of both levels, the reset
+simulation, the SLVT share, the feed points, flat timing, the Gray and
+clock reports, the summed IR drop and the hand-off.
+
+6 Flat timing probe before the last stage
+=========================================
+
+Flat timing in mode func at SS on the partition's sign-off extraction and
+the top's own extraction of `5_5_repair` (the flow's, not the command's;
+the netlist written from that database), that is before `5_6_unbuffer`:
+core_clk -62.8 ps on 162 endpoints. The worst path, `tx_ready_2` into
+`u_port_1/g_link[0].u_token_bucket/count_q[4]`, has ten hold buffers
+between the port and the partition pin (210.5 ps, against seven in run
+`fcu_spread_signoff`), while the top's ECO read that pin at -8.5 ps. The
+flat reference clock pin of the port delay arrives at 527.1 ps. Inside the
+partition the flat path takes 244.8 ps of data, 23.8 ps of library setup
+and 183.8 ps of tree from the pin (84.8 ps as an arc), where the slow
+view's arc for a falling input is 105.6 ps. Where the difference between
+the top's -8.5 ps and flat timing's -62.8 ps arises was not traced in this
+session. The derated fast view's hold arcs, up to 11.4 ps larger, are one
+likely cause of the longer hold chains: the flow's hold stages inserted 958 and 6,077
+buffers in the fast and shift sessions against 897 and 5,487.

@@ -52,8 +52,13 @@ surplus hold buffers off its last setup misses (stage `5_6_unbuffer`).
 The flat miss is traced (run `fcu_derated_views`): `write_timing_model`
 writes the partition's input check arcs without the 5% derate, so the top
 read setup at `tx_ready_0` 21.9 ps better than flat timing. Both levels'
-views now carry derated check arcs (commit 63f3a88), and `make signoff`
-builds the top again on them; until that run is judged, the figures below
+views now carry derated check arcs (commit 63f3a88). The top built again
+on them (run `fcu_derated_views`, commit 1da8671) routes with no marker,
+and the partition passes again (SIGNOFF PASS, 28 checks, also with
+`--release`), but a flat probe on that top before its last stage reads
+func SS setup at -62.8 ps on 162 endpoints, the worst again at a
+`tx_ready` input, now behind ten hold buffers. That top's judgement by the
+command was still running when this was written; the figures below
 stand.
 
 The table below still gives run `fcu_clean_signoff`'s figures where a
