@@ -187,3 +187,69 @@ the top's -8.5 ps and flat timing's -62.8 ps arises was not traced in this
 session. The derated fast view's hold arcs, up to 11.4 ps larger, are one
 likely cause of the longer hold chains: the flow's hold stages inserted 958 and 6,077
 buffers in the fast and shift sessions against 897 and 5,487.
+
+7 Judgement of the final top, and the own checks
+================================================
+
+The command on the top (`signoff run signoff/fcu_top.toml -j 8`, from
+20:14 UTC at commit 1da8671 in the run's clone; the figures below are from
+its log while it ran): lock, size, placement, structure, design, grid,
+equiv, crossings, parasitics, electrical, corners, **slack** (39 of 39,
+every corner and mode), bench, rtl, coverage, power, macros, **routing**,
+gatesim and **LVS** pass. **ir fails**: VDD 2.489% at `hold9190` and VSS
+2.541% at `hold10284`, both at x 4.56 um, y 198.2 um in the west margin,
+against 2%. The checks after it (DRC among them) were still running when
+this record was written; `record` must fail on this run's figures, which
+`runs/signoff.csv` does not carry.
+
+Own checks on this run's final databases and the command's extraction:
+scan shift of both levels, the four-state reset simulation of the final
+netlist, the SLVT share and the feed points pass. Flat timing:
+
+==============  ===================================================
+Session         Result
+==============  ===================================================
+func, SS        core_clk -50.9 ps on 162 endpoints; the worst from
+                `tx_ready_13`, `tx_ready_7` and `tx_ready_8` into the
+                partitions' token bucket registers
+func, FF        met (core_clk +4.6 ps)
+shift, SS       met
+shift, FF       test_clk -2.7 ps on 1 endpoint (`scan_in[7]` into
+                `u_port_7` lane 0)
+==============  ===================================================
+
+The gap at the `tx_ready` inputs is now read on the command's own report.
+The port delays count from the register nearest the mean `core_clk`
+arrival. At the top the command finds it among the top's own registers,
+`g_ingress[7].u_ingress.skid_q[3]` at 470.3 ps; flat timing finds it among
+all registers of the hierarchy, at 527.1 ps. The top's registers stand
+about 57 ps before the partitions' here (8.7 ps after them in run
+`fcu_spread_signoff`), so every input delay starts 57 ps earlier at the
+top than in flat timing, and the top's slack of +5.8 ps at
+`u_port_1/tx_ready_0` is -50.9 ps flat. The derated views, which added
+21.9 ps of setup arc at these pins, also added hold chains: ten buffers
+on the worst input against seven.
+
+8 Outcome
+=========
+
+The cause that the views carried is fixed: the views' check arcs now
+carry the constraints' derates, measured on each table's own path. The
+top built on them routes clean and meets slack in the command's timing,
+but it is worse than run `fcu_spread_signoff`'s top: flat func SS setup
+-50.9 ps (was -11.0), an IR drop of 2.54% among the west margin's hold
+buffers (was 1.691%), and one flat shift FF hold miss. Run
+`fcu_spread_signoff`'s databases stay the best routed ones; the flow at
+this commit builds this run's top.
+
+Open, with the next step each needs:
+
+- The top's registers against the partitions' registers in `core_clk`:
+  the port budgets of the top and of flat timing start from different
+  registers, 57 ps apart in this build. The tree stages should hold the
+  top's registers at the hierarchy's mean on the routed extraction, or
+  the difference should be measured and closed before the ECO.
+- The hold chains on the `tx_ready` inputs (ten buffers) and the IR drop
+  they bring to the west margin.
+- Not run in this run: `--release` on the top, the Gray and clock reports
+  and the hand-off, unless the closing note says otherwise.

@@ -92,6 +92,9 @@ fcu_top_views_probe    fcu_top     global        +9.9      0         n/a     35 
 fcu_spread_signoff     fcu_top     routed, ECO,  +2.1      0         +0.19   0         0      4,990 um2 cells;
                                    sign-off      core_clk            fast                     SIGNOFF FAIL on
                                    (e612edf)                                                  record only
+fcu_derated_views      fcu_top     routed, ECO,  +5.8      0         n/a     0         0      derated views;
+                                   sign-off      core_clk                                      ir 2.541% (fail),
+                                                                                               flat -50.9 ps
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -184,5 +187,6 @@ Run `fcu_derated_views` traces the flat miss at the `tx_ready` inputs to
 the partition views' check arcs, which `write_timing_model` writes without
 derate, and is `make signoff` at commits 5505007, cae0a27 and 1da8671 in
 one clone and build folder: the partition's views written again with
-derated check arcs, and the top built again on them. Its rows are added
-once the top is judged.
+derated check arcs, and the top built again on them. Its row gives the
+command's run on that top (slack, routing and LVS pass, ir fails; hold was
+read from the run's log while it ran and is not given) and flat timing.

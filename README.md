@@ -27,7 +27,7 @@ buffers in the 12 um east column at the spine's height.
 stands in this repository.** The RTL is frozen and both testbenches pass,
 with coverage and mutants above their bars at both levels.
 
-The latest figures come from run `fcu_spread_signoff` (its record in
+The best figures come from run `fcu_spread_signoff` (its record in
 `runs/`): `make signoff` at commit e612edf, in a build folder that began
 with the partition of run `fcu_clean_signoff` (built there from a clean
 checkout, sources unchanged since), so that make rebuilt the partition's
@@ -49,17 +49,27 @@ surplus hold buffers off its last setup misses (stage `5_6_unbuffer`).
   12 endpoints, from the `tx_ready` inputs into the partitions' token
   bucket registers; func FF hold and both shift corners are met.
 
-The flat miss is traced (run `fcu_derated_views`): `write_timing_model`
-writes the partition's input check arcs without the 5% derate, so the top
-read setup at `tx_ready_0` 21.9 ps better than flat timing. Both levels'
-views now carry derated check arcs (commit 63f3a88). The top built again
-on them (run `fcu_derated_views`, commit 1da8671) routes with no marker,
-and the partition passes again (SIGNOFF PASS, 28 checks, also with
-`--release`), but a flat probe on that top before its last stage reads
-func SS setup at -62.8 ps on 162 endpoints, the worst again at a
-`tx_ready` input, now behind ten hold buffers. That top's judgement by the
-command was still running when this was written; the figures below
-stand.
+Run `fcu_derated_views` (its record in `runs/`) traced the flat miss
+and built the top again, at commits 5505007 to 1da8671:
+
+- `write_timing_model` writes the partition's input check arcs without the
+  5% derate, so the top read setup at `tx_ready_0` 21.9 ps better than
+  flat timing. Both levels' views now carry derated check arcs (commit
+  63f3a88; `make port-views-bad` is seen to fail).
+- The top built on those views routes with no marker and passes the
+  command's slack, routing and LVS checks, but fails `ir` (2.541% on VSS
+  among the west margin's hold buffers), and flat timing misses func SS
+  setup by -50.9 ps on 162 endpoints and shift FF hold by -2.7 ps on one.
+  The port delays start at the top's own mean-arrival register (470.3 ps)
+  in the top's judgement and at the hierarchy's (527.1 ps) in flat timing:
+  the top's registers stood 57 ps before the partitions' in that build.
+- The partition passed again: SIGNOFF PASS, 28 checks, also with
+  `--release`.
+
+So run `fcu_spread_signoff`'s databases stay the best routed ones, and
+the flow as committed builds run `fcu_derated_views`'s top. The design is
+not signed off: flat timing misses on both, and the top's `ir` misses on
+the flow as committed (`signoff/pending`).
 
 The table below still gives run `fcu_clean_signoff`'s figures where a
 row names it; rows that name `fcu_spread_signoff` are this run's.
@@ -76,7 +86,7 @@ except where a row names another run or commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 where `lock` applies, first run); SIGNOFF PASS with `--release` at c07055a | `fcu_spread_signoff`; `fcu_clean_signoff` |
+| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (28 where `lock` applies, first run); SIGNOFF PASS with `--release` at c07055a; SIGNOFF PASS, 28 checks, and with `--release`, on the same partition at 5505007 and 1da8671 | `fcu_spread_signoff`; `fcu_clean_signoff`; `fcu_derated_views` |
 | `fcu_port` setup and hold, routed | met in both modes at SS, TT and FF | setup +1.2 ps (func, SS); hold +8.7 ps (func and shift, FF) | same |
 | `fcu_port` slew, capacitance | Liberty and SDC | worst slew 281.2 ps against 320 ps; capacitance met | same |
 | `fcu_port` routing, DRC and LVS | no marker | 0 router markers, 0 DRC markers outside the stock rules, LVS passes | same |
@@ -93,11 +103,11 @@ except where a row names another run or commit.
 | `fcu_top` setup, the command's extraction | met | +2.1 ps (func, SS); met at every corner and mode | `fcu_spread_signoff`, commit e612edf |
 | `fcu_top` hold, the command's extraction | met | met in both modes at every corner, +0.19 ps at FF | `fcu_spread_signoff`, commit e612edf |
 | `fcu_top` slew, capacitance | Liberty and SDC | met | same |
-| `fcu_top` IR drop at the bump points | 2% | 1.691% | `fcu_spread_signoff`, commit e612edf |
+| `fcu_top` IR drop at the bump points | 2% | 1.691%; 2.541% on the flow as committed (open) | `fcu_spread_signoff`, commit e612edf; `fcu_derated_views`, commit 1da8671 |
 | `fcu_top` routing and LVS | no marker, pass | both pass | `fcu_spread_signoff`, commit e612edf |
 | `fcu_top` DRC | no marker outside the stock rules | 0 on 195 of 975 windows | same |
 | `fcu_top` clock trees, the command's clocks check | 60 ps clock slew, port skew | 13 of 13 items pass; clock slew 50.6 ps, port skew 45.4 ps | same, commit 9b81738 |
-| flat timing of the hierarchy | met in both modes at SS and FF | func SS setup -11.0 ps on 12 endpoints, from the `tx_ready` inputs into the partitions' token bucket registers (open); func FF hold, shift SS and shift FF met | `fcu_spread_signoff`, commit e612edf |
+| flat timing of the hierarchy | met in both modes at SS and FF | func SS setup -11.0 ps on 12 endpoints, from the `tx_ready` inputs into the partitions' token bucket registers (open); func FF hold, shift SS and shift FF met. On the flow as committed: func SS -50.9 ps on 162, shift FF hold -2.7 ps on 1 | `fcu_spread_signoff`, commit e612edf; `fcu_derated_views`, commit 1da8671 |
 | Gray report, flat at SS | 64 buses, 600 ps, spread 200 ps | 64 buses pass | same, `runs/fcu_spread_signoff_gray_report.rst` |
 | clock report, flat | core 600 ps, skew 100 ps; lanes 350 ps, skew 80 ps; cfg_clk 420 ps | pass: core_clk 507.2 to 588.6 ps over 28,604 sinks, skew 81.5 ps; every lane and cfg_clk within limits | same |
 | scan shift, four-state reset simulation | pass | scan shift passes through every chain of both levels (5,357 and 47,392 registers); reset simulation passes on both final netlists | same |
