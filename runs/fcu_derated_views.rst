@@ -198,9 +198,12 @@ equiv, crossings, parasitics, electrical, corners, **slack** (39 of 39,
 every corner and mode), bench, rtl, coverage, power, macros, **routing**,
 gatesim and **LVS** pass. **ir fails**: VDD 2.489% at `hold9190` and VSS
 2.541% at `hold10284`, both at x 4.56 um, y 198.2 um in the west margin,
-against 2%. The checks after it (DRC among them) were still running when
-this record was written; `record` must fail on this run's figures, which
-`runs/signoff.csv` does not carry.
+against 2%. Mutants, DRC, clocks, sdc, levels and goals pass as well.
+Verdict: **SIGNOFF FAIL fcu_top, 28 passed; failed: ir, record** (record
+on the cell area, 5,126.8 against the recorded 4,989.9 um2;
+`runs/signoff.csv` keeps run `fcu_spread_signoff`'s figures). Setup
++5.4 ps and hold +1.3 ps at worst, wire length 523,510 um, power
+226.53 mW.
 
 Own checks on this run's final databases and the command's extraction:
 scan shift of both levels, the four-state reset simulation of the final
@@ -217,6 +220,12 @@ shift, SS       met
 shift, FF       test_clk -2.7 ps on 1 endpoint (`scan_in[7]` into
                 `u_port_7` lane 0)
 ==============  ===================================================
+
+The Gray report passes (64 buses). The clock report fails: core_clk
+reaches its 28,604 sinks from 444.0 to 561.4 ps, a skew of 117.4 ps
+against 100 ps (81.5 ps in run `fcu_spread_signoff`); every lane clock
+and cfg_clk is within its limits. The summed IR drop and the hand-off
+were not run, since the top's `ir` fails.
 
 The gap at the `tx_ready` inputs is now read on the command's own report.
 The port delays count from the register nearest the mean `core_clk`
@@ -238,7 +247,8 @@ carry the constraints' derates, measured on each table's own path. The
 top built on them routes clean and meets slack in the command's timing,
 but it is worse than run `fcu_spread_signoff`'s top: flat func SS setup
 -50.9 ps (was -11.0), an IR drop of 2.54% among the west margin's hold
-buffers (was 1.691%), and one flat shift FF hold miss. Run
+buffers (was 1.691%), a flat core_clk skew of 117.4 ps (was 81.5) and one
+flat shift FF hold miss. Run
 `fcu_spread_signoff`'s databases stay the best routed ones; the flow at
 this commit builds this run's top.
 
@@ -251,5 +261,6 @@ Open, with the next step each needs:
   the difference should be measured and closed before the ECO.
 - The hold chains on the `tx_ready` inputs (ten buffers) and the IR drop
   they bring to the west margin.
-- Not run in this run: `--release` on the top, the Gray and clock reports
-  and the hand-off, unless the closing note says otherwise.
+- The flat core_clk skew of 117.4 ps, from the same early top registers.
+- Not run in this run: `--release` on the top, the summed IR drop and the
+  hand-off.

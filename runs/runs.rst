@@ -92,7 +92,7 @@ fcu_top_views_probe    fcu_top     global        +9.9      0         n/a     35 
 fcu_spread_signoff     fcu_top     routed, ECO,  +2.1      0         +0.19   0         0      4,990 um2 cells;
                                    sign-off      core_clk            fast                     SIGNOFF FAIL on
                                    (e612edf)                                                  record only
-fcu_derated_views      fcu_top     routed, ECO,  +5.8      0         n/a     0         0      derated views;
+fcu_derated_views      fcu_top     routed, ECO,  +5.4      0         +1.3    0         0      derated views;
                                    sign-off      core_clk                                      ir 2.541% (fail),
                                                                                                flat -50.9 ps
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
@@ -188,5 +188,5 @@ the partition views' check arcs, which `write_timing_model` writes without
 derate, and is `make signoff` at commits 5505007, cae0a27 and 1da8671 in
 one clone and build folder: the partition's views written again with
 derated check arcs, and the top built again on them. Its row gives the
-command's run on that top (slack, routing and LVS pass, ir fails; hold was
-read from the run's log while it ran and is not given) and flat timing.
+command's run on that top (SIGNOFF FAIL on ir and record; slack, routing,
+LVS and DRC pass; hold +1.3 ps) and flat timing.

@@ -57,8 +57,10 @@ and built the top again, at commits 5505007 to 1da8671:
   flat timing. Both levels' views now carry derated check arcs (commit
   63f3a88; `make port-views-bad` is seen to fail).
 - The top built on those views routes with no marker and passes the
-  command's slack, routing and LVS checks, but fails `ir` (2.541% on VSS
-  among the west margin's hold buffers), and flat timing misses func SS
+  command's slack, routing, LVS and DRC checks, but its run ends SIGNOFF
+  FAIL on `ir` (2.541% on VSS among the west margin's hold buffers) and
+  `record`; the flat clock report fails (core_clk skew 117.4 ps), the Gray
+  report passes, and flat timing misses func SS
   setup by -50.9 ps on 162 endpoints and shift FF hold by -2.7 ps on one.
   The port delays start at the top's own mean-arrival register (470.3 ps)
   in the top's judgement and at the hierarchy's (527.1 ps) in flat timing:
