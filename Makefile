@@ -77,7 +77,7 @@ port-gds:       $(PORT)/6_final.gds
 port-timing:    $(PORT)/reports/3_2_place_func.summary $(PORT)/reports/3_2_place_shift.summary
 port-final-timing: $(PORT)/reports/6_final_func.summary $(PORT)/reports/6_final_shift.summary
 port-views:     $(PORT)/views/fcu_port.lef $(PORT)/views/fcu_port_slow.lib $(PORT)/views/fcu_port_fast.lib \
-                $(PORT)/views/fcu_port_typical.lib
+                $(PORT)/views/fcu_port_typical.lib $(PORT)/views/fcu_port_slow.tree
 
 # Synthesis
 # Only the netlist is taken from ORFS. The SDC is no prerequisite, because
@@ -180,6 +180,11 @@ $(PORT)/views/fcu_port_%.lib: $(PORT)/$(PORT_VIEW_DB) flow/fcu_port/views.tcl fl
 	$(call port_pinned_stage,views,views_$*,VIEW_DB=$(PORT_VIEW_DB) VIEW_CORNER=$*)
 
 $(PORT)/views/fcu_port.lef: $(PORT)/views/fcu_port_slow.lib
+
+# The partition registers' mean clock arrival from each clock pin, on the
+# slow view's extraction, which the top balances its own registers to
+$(PORT)/views/fcu_port_slow.tree: $(PORT)/views/fcu_port_slow.lib flow/fcu_port/tree_mean.tcl constraints/fcu_port_func.sdc
+	$(call port_pinned_stage,tree_mean,tree_mean,TREE_DB=$(PORT_VIEW_DB) TREE_SPEF=$(PORT)/views/fcu_port_slow.spef TREE_OUTPUT=$@)
 
 # The derated input checks stop on a view whose check table is not the
 # model's own path

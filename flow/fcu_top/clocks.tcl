@@ -33,15 +33,43 @@ set port_tree [list [list core_clk {*}[view_tree_latency $port_library core_clk]
                     [list rx_lane_clk_* {*}[view_tree_latency $port_library rx_lane_clk_0]]]
 puts "partition tree latency at SS from its view: $port_tree"
 
-proc port_tree_mean {pin_name} {
-    global port_tree
-    foreach entry $port_tree {
-        lassign $entry pattern low high
-        if {[string match $pattern $pin_name]} {
-            return [expr {($low + $high) / 2.0}]
+# The middle of the view's arcs is neither the mean of the partition's
+# registers nor derated, while flat timing and the command's port budgets
+# count from the mean of every register, derated. On run fcu_derated_views
+# the top's registers, balanced to that middle, stood 57 ps before the
+# hierarchy's mean in flat timing. The top therefore balances to the mean
+# arrival of the partition's registers from each clock pin, at SS with the
+# derates, on the extraction of its slow view (flow/fcu_port/tree_mean.tcl).
+proc read_port_tree_means {file_name} {
+    set file [open $file_name]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set means {}
+    foreach line [lrange $lines 1 end] {
+        if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
+            error "$file_name: unparsed line '$line'"
+        }
+        lassign $line pattern count least most mean
+        dict set means $pattern $mean
+    }
+    foreach pattern {core_clk rx_lane_clk_*} {
+        if {![dict exists $means $pattern]} {
+            error "$file_name: no line for $pattern"
         }
     }
-    return 0.0
+    return $means
+}
+set port_tree_means [read_port_tree_means $::env(PORT_TREE_FILE)]
+puts "partition registers' mean arrival from the pin at SS, derated: $port_tree_means"
+
+proc port_tree_mean {pin_name} {
+    global port_tree_means
+    dict for {pattern mean} $port_tree_means {
+        if {[string match $pattern $pin_name]} {
+            return $mean
+        }
+    }
+    error "no partition tree mean for pin $pin_name"
 }
 
 # The platform estimates clock wires at 51 ohm/um. The tree runs on M4 to

@@ -41,6 +41,10 @@ tree_parasitics
 kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The trees' latencies on the extracted wires, before any edit, against
+# the tree and global route stages' estimates (report only)
+report_tree_latencies $build/reports/${step}_clocks.rpt
+
 # With both corners loaded, cfg_clk carries the slow corner's latency up to
 # its divider into the fast corner, so its hold is left to the sessions
 # with one corner.

@@ -84,12 +84,19 @@ estimate_parasitics -global_routing
 # (26.6 fF at the trunk's end, where the placement has 1.4 fF), and the top's
 # registers read 574.2 ps against 509.1 ps for the partitions (run record
 # fcu_top_scan_tree_eco).
+#
+# The top's registers can also stand early on this estimate, since the tree
+# stage balances on placement's: while they are early by a balance step or
+# more, one more buffer goes at the trunk's end, as the tree stage places
+# them, and the whole design is routed again, up to four times.
 set balance_step 15.0
+set block [ord::get_db_block]
+set added 0
 while {1} {
     set top_mean  [mean_arrival [register_clock_pins core_clk]]
     set port_mean [mean_arrival [partition_clock_pins core_clk] [port_tree_mean core_clk]]
     set balance_buffers {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         if {[string match clkbalance_top_* [$inst getName]]} {
             lappend balance_buffers [$inst getName]
         }
@@ -97,11 +104,33 @@ while {1} {
     set balance_buffers [lsort -dictionary $balance_buffers]
     puts [format "top registers %.1f ps, partition registers %.1f ps, %d balance buffers" \
               $top_mean $port_mean [llength $balance_buffers]]
-    if {$top_mean - $port_mean < $balance_step || ![llength $balance_buffers]} break
+    if {$port_mean - $top_mean >= $balance_step && $added < 4} {
+        incr added
+        set trunk_end NULL
+        foreach inst [$block getInsts] {
+            if {[string match clktrunk_0* [$inst getName]]} {
+                set trunk_end $inst
+            }
+        }
+        if {$trunk_end eq "NULL"} {
+            stage_fail "trunk end clktrunk_0 not found"
+            break
+        }
+        lassign [$trunk_end getLocation] x y
+        set name clkbalance_top_grt_$added
+        insert_buffer -net [[[$trunk_end findITerm Y] getNet] getName] \
+            -buffer_cell [[$trunk_end getMaster] getName] -buffer_name $name \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        detailed_placement -max_displacement {2000 400}
+        full_global_route
+        estimate_parasitics -global_routing
+        continue
+    }
+    if {$added || $top_mean - $port_mean < $balance_step || ![llength $balance_buffers]} break
     set last [lindex $balance_buffers end]
     remove_buffers $last
     full_global_route
-    if {[[ord::get_db_block] findInst $last] ne "NULL"} {
+    if {[$block findInst $last] ne "NULL"} {
         stage_fail "balance buffer $last was not removed"
         break
     }
