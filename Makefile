@@ -77,7 +77,7 @@ port-gds:       $(PORT)/6_final.gds
 port-timing:    $(PORT)/reports/3_2_place_func.summary $(PORT)/reports/3_2_place_shift.summary
 port-final-timing: $(PORT)/reports/6_final_func.summary $(PORT)/reports/6_final_shift.summary
 port-views:     $(PORT)/views/fcu_port.lef $(PORT)/views/fcu_port_slow.lib $(PORT)/views/fcu_port_fast.lib \
-                $(PORT)/views/fcu_port_typical.lib $(PORT)/views/fcu_port_slow.tree
+                $(PORT)/views/fcu_port_typical.lib
 
 # Synthesis
 # Only the netlist is taken from ORFS. The SDC is no prerequisite, because
@@ -182,7 +182,8 @@ $(PORT)/views/fcu_port_%.lib: $(PORT)/$(PORT_VIEW_DB) flow/fcu_port/views.tcl fl
 $(PORT)/views/fcu_port.lef: $(PORT)/views/fcu_port_slow.lib
 
 # The partition registers' mean clock arrival from each clock pin, on the
-# slow view's extraction, which the top balances its own registers to
+# slow view's extraction of the routed partition, which the top's tree
+# stages balance its own registers to (a prerequisite of those stages)
 $(PORT)/views/fcu_port_slow.tree: $(PORT)/views/fcu_port_slow.lib flow/fcu_port/tree_mean.tcl constraints/fcu_port_func.sdc
 	$(call port_pinned_stage,tree_mean,tree_mean,TREE_DB=$(PORT_VIEW_DB) TREE_SPEF=$(PORT)/views/fcu_port_slow.spef TREE_OUTPUT=$@)
 

@@ -38,24 +38,40 @@ proc input_check_tables {lines} {
     return $tables
 }
 
-# A table's arc measured on the worst path from the input to a register of
+# A table's arc measured on the paths from the input to the registers of
 # the clock, in ps: data path plus library check less capture clock
-# (setup), or capture clock plus library check less data path (hold). The
-# data path starts at the port's own arrival, which leaves out the latency
-# of the register that the port delays take as reference.
+# (setup), or capture clock plus library check less data path (hold), the
+# largest over the endpoints, as write_timing_model takes it. The data path
+# starts at the port's own arrival, which leaves out the latency of the
+# register that the port delays take as reference. The endpoint with the
+# least slack is not always the one with the largest arc, since the port
+# delays' reference register shares part of each capture clock's path and
+# the slack gets that common part back: on the partition of run
+# fcu_tree_mean the fast view's core_rst_n setup table held -34.14 ps, the
+# arc to g_lane[0].u_read_reset_sync, while the path with the least slack,
+# into g_lane[1]'s, gave -35.84 ps.
 proc input_check_arc {pin clock check edge} {
+    global check_path_limit
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     set ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $clock] \
-                  -path_delay $delay -group_path_count 1]
+                  -path_delay $delay -group_path_count $check_path_limit -endpoint_path_count 1]
     if {![llength $ends]} {
         error "no $check path from a $edge edge at $pin to $clock"
     }
-    set end     [lindex $ends 0]
-    set data    [expr {([$end data_arrival_time] - [[[$end path] start_path] arrival]) * 1e12}]
-    set margin  [expr {[$end margin] * 1e12}]
-    set capture [expr {[$end target_clk_delay] * 1e12}]
-    return [expr {$check eq "setup" ? $data + $margin - $capture : $capture + $margin - $data}]
+    if {[llength $ends] >= $check_path_limit} {
+        error "$pin $clock $check $edge: $check_path_limit endpoints or more, some not searched"
+    }
+    set largest -1e30
+    foreach end $ends {
+        set data    [expr {([$end data_arrival_time] - [[[$end path] start_path] arrival]) * 1e12}]
+        set margin  [expr {[$end margin] * 1e12}]
+        set capture [expr {[$end target_clk_delay] * 1e12}]
+        set arc [expr {$check eq "setup" ? $data + $margin - $capture : $capture + $margin - $data}]
+        set largest [expr {max($largest, $arc)}]
+    }
+    return $largest
 }
+set check_path_limit 5000
 
 proc derated_input_checks {library} {
     set file [open $library]
