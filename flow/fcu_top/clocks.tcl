@@ -40,25 +40,7 @@ puts "partition tree latency at SS from its view: $port_tree"
 # hierarchy's mean in flat timing. The top therefore balances to the mean
 # arrival of the partition's registers from each clock pin, at SS with the
 # derates, on the extraction of its slow view (flow/fcu_port/tree_mean.tcl).
-proc read_port_tree_means {file_name} {
-    set file [open $file_name]
-    set lines [split [string trim [read $file]] "\n"]
-    close $file
-    set means {}
-    foreach line [lrange $lines 1 end] {
-        if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
-            error "$file_name: unparsed line '$line'"
-        }
-        lassign $line pattern count least most mean
-        dict set means $pattern $mean
-    }
-    foreach pattern {core_clk rx_lane_clk_*} {
-        if {![dict exists $means $pattern]} {
-            error "$file_name: no line for $pattern"
-        }
-    }
-    return $means
-}
+source flow/fcu_top/tree_means.tcl
 set port_tree_means [read_port_tree_means $::env(PORT_TREE_FILE)]
 puts "partition registers' mean arrival from the pin at SS, derated: $port_tree_means"
 

@@ -153,7 +153,7 @@ endef
 # Clock trees and repair
 # ============================================================================
 
-TOP_BACK_TCL := $(TOP_TCL) flow/fcu_top/clocks.tcl flow/fcu_top/report.tcl $(TOP_TREE_VIEWS)
+TOP_BACK_TCL := $(TOP_TCL) flow/fcu_top/clocks.tcl flow/fcu_top/tree_means.tcl flow/fcu_top/report.tcl $(TOP_TREE_VIEWS)
 
 $(TOP)/4_1_cts.odb: $(TOP)/3_2_detail.odb flow/fcu_top/cts.tcl $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
 	$(call top_back_stage,cts,4_1_cts)
@@ -350,6 +350,11 @@ top-check: $(TOP)/3_2_detail.odb
 top-check-bad: $(TOP)/3_2_detail.odb
 	! $(TOP_ENV) CHECK_DB=$< CHECK_EDIT=tests/cases/check_floorplan_top_bad.tcl \
 	    $(TOP_OPENROAD) scripts/check_floorplan.tcl
+
+# The reader of the partition's tree means fails on a broken file
+.PHONY: top-tree-bad
+top-tree-bad:
+	! tclsh flow/fcu_top/tree_means.tcl tests/cases/port_tree_bad.tree
 
 top-clean:
 	rm -rf $(TOP)/*.odb $(TOP)/*.v $(TOP)/logs $(TOP)/reports $(TOP_IDEAL) $(TOP)/tree_views
