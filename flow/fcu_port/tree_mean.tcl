@@ -48,17 +48,15 @@ puts $file [format "%-16s %6s %8s %8s %8s" pin count least_ps most_ps mean_ps]
 set lines {}
 foreach {pattern ports} [list core_clk [get_ports core_clk] rx_lane_clk_* [get_ports rx_lane_clk_*]] {
     set values {}
+    # The constraints give the clocks no source latency, so a register's
+    # arrival counts from its clock pin's edge.
     foreach port $ports {
-        set origin [get_property $port arrival_max_rise]
         foreach pin [clock_registers $port] {
             set arrival [get_property $pin arrival_max_rise]
             if {$arrival eq "" || ![string is double -strict $arrival]} {
                 error "no arrival at [get_full_name $pin]"
             }
-            if {$origin eq "" || ![string is double -strict $origin]} {
-                set origin 0.0
-            }
-            lappend values [expr {$arrival - $origin}]
+            lappend values $arrival
         }
     }
     if {![llength $values]} {
