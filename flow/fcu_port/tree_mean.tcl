@@ -36,7 +36,7 @@ proc clock_registers {port} {
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
             if {[get_full_name $source] eq [get_full_name $port]} {
-                lappend pins {*}[all_registers -clock $clock -clock_pins -rise_edge]
+                lappend pins {*}[all_registers -clock $clock -clock_pins -edge_triggered]
             }
         }
     }
