@@ -306,7 +306,14 @@ $(TOP)/5_6_unbuffer.odb: $(TOP)/5_5_repair.odb $(TOP)/5_5_repair.spef flow/fcu_t
                           $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
 	$(call top_back_stage,unbuffer,5_6_unbuffer,FCU_THREADS=$(TOP_ROUTE_THREADS) UNBUFFER_INPUT=5_5_repair.odb UNBUFFER_OUTPUT=5_6_unbuffer.odb)
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/5_6_unbuffer.odb
+# Hold at the typical corner in mode shift, which no earlier stage loads:
+# delay buffers ahead of the pins under its target, and their nets routed
+# again (corner_hold.tcl)
+$(TOP)/5_7_hold.odb: $(TOP)/5_6_unbuffer.odb $(TOP)/5_6_unbuffer.spef flow/fcu_top/corner_hold.tcl \
+                     $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
+	$(call top_back_stage,corner_hold,5_7_hold,FCU_THREADS=$(TOP_ROUTE_THREADS) FCU_CORNERS=typical CORNER_HOLD_MODE=shift CORNER_HOLD_INPUT=5_6_unbuffer.odb CORNER_HOLD_OUTPUT=5_7_hold.odb)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/5_7_hold.odb
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_2_route.odb flow/fcu_top/final.tcl $(TOP_BACK_TCL)
 	$(call top_back_stage,final,6_final)

@@ -1,0 +1,187 @@
+# ----------------------------------------------------------------------------
+# corner_hold.tcl  fcu_top hold at one mode and corner on the routed database
+# ----------------------------------------------------------------------------
+
+# The ECO sessions load the slow and fast corners together, or one of them,
+# and sign-off judges the typical corner too. In run fcu_tree_mean the
+# command read hold in mode shift at TT at -1.7 ps on one endpoint,
+# u_reg_file.response_data[27] into u_axil_slave.s_axil_rdata[27], after
+# the ECO's threshold voltage swaps had taken it from -20.8 ps to -4.1 ps
+# on the slow and fast corners; the path's cells were RVT already, so no
+# slower flavour was left.
+#
+# This session loads one mode (CORNER_HOLD_MODE) and one corner
+# (FCU_CORNERS) with the extracted wires of its input, and puts a delay
+# buffer ahead of each data pin whose hold slack is under hold_target,
+# where the pin's own setup slack keeps setup_guard after the buffer. Only
+# the new buffers move in the placement, and only the nets that they cut
+# are routed again, as in unbuffer.tcl. With no miss the input passes on.
+# The setup guard reads the session's mode alone: the pins that run
+# fcu_tree_mean's route put under the target are u_axil_slave's and one
+# reset synchronizer's, whose mode func paths are cfg_clk's, with 249.7 ps
+# of setup at SS on the global route's estimate against about 20 ps for
+# the buffer.
+#
+# CORNER_HOLD_INPUT is the routed database, with its parasitics beside it
+# (extract.tcl), and CORNER_HOLD_OUTPUT the result.
+
+source flow/fcu_top/views.tcl
+source flow/fcu_top/clocks.tcl
+source flow/fcu_top/report.tcl
+
+set mode   $::env(CORNER_HOLD_MODE)
+set input  $::env(CORNER_HOLD_INPUT)
+set output $::env(CORNER_HOLD_OUTPUT)
+set step   [file rootname $output]
+
+read_top_views
+read_db $build/$input
+set ::clock_tree_built 1
+read_spef $build/[file rootname $input].spef
+if {$mode eq "shift"} {
+    read_sdc_strict $shift_sdc
+} else {
+    read_sdc_strict $func_sdc
+}
+tree_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Targets in ps. On that route the flow's extraction read the same path at
+# +4.4 ps, 6.1 ps above the command's, and a first version with a 5 ps
+# target put buffers ahead of three pins (-1.7 to +4.6 ps); the target
+# leaves 10 ps.
+set hold_target  10.0
+set setup_guard  50.0
+set buffer_limit 40
+set delay_cell   BUFx2_ASAP7_75t_R
+
+set block [ord::get_db_block]
+set report [open $build/reports/${step}.rpt w]
+
+proc ps {seconds} {
+    return [expr {1e12 * [sta::time_ui_sta $seconds]}]
+}
+
+set misses {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    lappend misses [list [get_full_name $pin] [ps [get_property $path slack]]]
+}
+set line [format "%s %s: %d endpoints under %.1f ps of hold" $mode $corners [llength $misses] $hold_target]
+puts $line
+puts $report $line
+if {[llength $misses] > $buffer_limit} {
+    stage_fail "[llength $misses] hold endpoints under the target, more than $buffer_limit"
+    close $report
+    stage_verdict corner_hold
+}
+
+set chosen {}
+foreach miss $misses {
+    lassign $miss name slack
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} {
+        set line [format "%s: hold %.1f ps, not a cell input: left" $name $slack]
+        puts $line
+        puts $report $line
+        continue
+    }
+    set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    set setup_slack [expr {[llength $setup_paths] ? [ps [get_property [lindex $setup_paths 0] slack]] : 1e30}]
+    if {$setup_slack < $setup_guard} {
+        set line [format "%s: hold %.1f ps, setup %.1f ps under the guard: left" $name $slack $setup_slack]
+        puts $line
+        puts $report $line
+        continue
+    }
+    lappend chosen [list $name $slack $setup_slack]
+}
+
+if {![llength $chosen]} {
+    puts $report "no edit"
+    close $report
+    stage_verdict corner_hold
+    file copy -force $build/$input $build/$output
+    exit
+}
+
+proc unrouted_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+set unrouted_before [unrouted_nets $block]
+
+# The nets that the buffers cut lose their wires ahead of the incremental
+# global route, as in unbuffer.tcl.
+set cut {}
+foreach entry $chosen {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $entry 0]]]]
+    dict set cut [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+grt::set_allow_congestion 1
+global_route -start_incremental
+est::set_parasitics_src placement
+
+set index 0
+set added {}
+foreach entry $chosen {
+    lassign $entry name slack setup_slack
+    set pin [get_pins $name]
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    incr index
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $delay_cell \
+                    -buffer_name corner_hold_$index -net_name corner_hold_net_$index \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    lappend added [sta::sta_to_db_inst $buffer]
+    set line [format "%s: hold %.1f ps, setup %.1f ps: %s ahead of it" $name $slack $setup_slack $delay_cell]
+    puts $line
+    puts $report $line
+}
+
+# Only the new buffers move: every other cell is locked while they are
+# legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose} message]} {
+    stage_fail "placement: $message"
+}
+global_route -end_incremental -allow_congestion
+global_connect
+
+detailed_route -output_drc $build/reports/${step}_drc.rpt -droute_end_iter 10 -verbose 1
+set category [$block findMarkerCategory DRC]
+set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+set unrouted [unrouted_nets $block]
+set line "[llength $added] buffers added; router markers: $markers; signal nets without wire: $unrouted ($unrouted_before before)"
+puts $line
+puts $report $line
+if {$markers} {
+    stage_fail "$markers router markers after the edit"
+}
+if {$unrouted > $unrouted_before} {
+    stage_fail "[expr {$unrouted - $unrouted_before}] more signal nets without wire"
+}
+close $report
+check_antennas -report_file $build/reports/${step}_antenna.rpt
+global_connect
+stage_verdict corner_hold
+write_db $build/$output
