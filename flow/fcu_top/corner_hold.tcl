@@ -22,6 +22,14 @@
 # of setup at SS on the global route's estimate against about 20 ps for
 # the buffer.
 #
+# Before that, a register whose clock pin the tree builder hung on a net
+# that also drives the tree's own buffers, above the leaves, moves to the
+# leaf net of the nearest register of its tree. In run fcu_tree_mean
+# u_local_state.report_block_q[6] hung on clknet_5_2_0, 41 ps before its
+# six siblings on their leaf (497.6 against 538.5 ps at SS), and the
+# command's clocks check failed its port skew: 62.0 ps from the mean
+# against 50 ps.
+#
 # CORNER_HOLD_INPUT is the routed database, with its parasitics beside it
 # (extract.tcl), and CORNER_HOLD_OUTPUT the result.
 
@@ -98,7 +106,74 @@ foreach miss $misses {
     lappend chosen [list $name $slack $setup_slack]
 }
 
-if {![llength $chosen]} {
+# Registers above the leaves: the tree's buffers are named clkbuf_*, its
+# leaves clkbuf_leaf_*, and both end in the name of the tree's root net.
+proc tree_root_name {inst_name} {
+    return [lindex [split $inst_name _] end]
+}
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+set registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [clock_driver [$clock_pin getNet]]
+    if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} continue
+    lappend registers [list $inst $clock_pin $driver]
+}
+set moves {}
+foreach entry $registers {
+    lassign $entry inst clock_pin driver
+    if {[string match clkbuf_leaf_* [$driver getName]]} continue
+    set tree_loads 0
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            incr tree_loads
+        }
+    }
+    if {!$tree_loads} continue
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_distance inf
+    foreach other $registers {
+        lassign $other other_inst other_pin other_driver
+        if {![string match clkbuf_leaf_* [$other_driver getName]]
+            || [tree_root_name [$other_driver getName]] ne [tree_root_name [$driver getName]]} continue
+        lassign [$other_inst getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [$other_pin getNet]
+        }
+    }
+    if {$best eq "NULL"} {
+        stage_fail "[$inst getName]: no leaf net of its tree"
+        continue
+    }
+    lappend moves [list $clock_pin $best]
+    set line [format "%s/CLK: from %s, which drives %d tree buffers, to leaf net %s, %.1f um away" \
+                  [$inst getName] [[$clock_pin getNet] getName] $tree_loads [$best getName] \
+                  [ord::dbu_to_microns $best_distance]]
+    puts $line
+    puts $report $line
+}
+if {[llength $moves] > $buffer_limit} {
+    stage_fail "[llength $moves] registers above the leaves, more than $buffer_limit"
+}
+if {[llength $stage_failures]} {
+    close $report
+    stage_verdict corner_hold
+}
+
+if {![llength $chosen] && ![llength $moves]} {
     puts $report "no edit"
     close $report
     stage_verdict corner_hold
@@ -118,12 +193,19 @@ proc unrouted_nets {block} {
 }
 set unrouted_before [unrouted_nets $block]
 
-# The nets that the buffers cut lose their wires ahead of the incremental
-# global route, as in unbuffer.tcl.
+# The nets that the buffers cut, and both clock nets of each move, lose
+# their wires ahead of the incremental global route, as in unbuffer.tcl.
 set cut {}
 foreach entry $chosen {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $entry 0]]]]
-    dict set cut [$net getName] 1
+    dict set cut [$net getName] $net
+}
+foreach move $moves {
+    lassign $move clock_pin leaf_net
+    dict set cut [[$clock_pin getNet] getName] [$clock_pin getNet]
+    dict set cut [$leaf_net getName] $leaf_net
+}
+dict for {name net} $cut {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
@@ -131,6 +213,12 @@ foreach entry $chosen {
 grt::set_allow_congestion 1
 global_route -start_incremental
 est::set_parasitics_src placement
+
+foreach move $moves {
+    lassign $move clock_pin leaf_net
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+}
 
 set index 0
 set added {}
@@ -171,7 +259,7 @@ detailed_route -output_drc $build/reports/${step}_drc.rpt -droute_end_iter 10 -v
 set category [$block findMarkerCategory DRC]
 set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 set unrouted [unrouted_nets $block]
-set line "[llength $added] buffers added; router markers: $markers; signal nets without wire: $unrouted ($unrouted_before before)"
+set line "[llength $moves] clock pins moved, [llength $added] buffers added; router markers: $markers; signal nets without wire: $unrouted ($unrouted_before before)"
 puts $line
 puts $report $line
 if {$markers} {
