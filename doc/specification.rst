@@ -453,11 +453,24 @@ that every pin sees the same path: a root at the middle, a hub in the
 middle of each half, and one buffer for each pair of pins of one row,
 beside the partitions' spine edge. Each pin then lies about 370 um of
 wire and five buffers from the multiplexer. The tree stage brings the
-top's registers to the mean of the partitions' registers (the pin's
-arrival plus the partition's own latency, which is read from the
-clock-tree arcs of its view), and the global route stage takes balance
-buffers off again while the top's registers are late on the route's own
-estimate.
+top's registers to the mean of the partitions' registers: the pin's
+arrival plus the mean arrival of the partition's registers from that pin,
+at SS with the 5% derate, measured on the routed partition with the slow
+view's extraction (203.5 ps for core_clk in run `fcu_tree_mean`, where the
+middle of the view's clock-tree arcs, without derate, is 175.9 ps). Flat
+timing and the port budgets count from that mean, so the middle of the
+arcs had left the top's registers 27.6 ps early. The global route stage
+takes balance buffers off while the top's registers are late by 15 ps or
+more on the route's own estimate, and adds one at the trunk's end while
+they are that early. On the extracted wires of run `fcu_tree_mean` the
+top's registers stood 23.7 ps after the partitions' (564.3 against
+540.6 ps at SS).
+
+The last routing stage, `5_7_hold`, moves a register that the tree
+builder hung above the leaves (on a net that also drives tree buffers) to
+the nearest leaf net of its tree, and puts a delay buffer ahead of each
+pin under 10 ps of hold at TT in mode shift, the one corner and mode that
+no earlier stage loads.
 
 Each SRAM clock pin (25 fF) has a BUFx12 leaf of its own, on the net that
 drives the nearest register leaf. Hung on a register leaf, the pin made up

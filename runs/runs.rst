@@ -95,6 +95,17 @@ fcu_spread_signoff     fcu_top     routed, ECO,  +2.1      0         +0.19   0  
 fcu_derated_views      fcu_top     routed, ECO,  +5.4      0         +1.3    0         0      derated views;
                                    sign-off      core_clk                                      ir 2.541% (fail),
                                                                                                flat -50.9 ps
+fcu_tree_mean          fcu_top     global        -38.0     -320.8    +10.0   0         n/a    top balanced to
+                                   route         core_clk            fast                     partitions' mean
+fcu_tree_mean          fcu_top     routed, ECO,  +5.4      0         -1.7    0         0      run A: SIGNOFF FAIL
+(run A)                            sign-off      core_clk            shift TT                 on slack, clocks;
+                                   (796b499)                                                  flat met
+fcu_tree_mean          fcu_port    routed,       +7.1      0         +8.9    0         0      4,271 um2 cells;
+(run B)                            sign-off      core_clk            fast                     SIGNOFF PASS
+fcu_tree_mean          fcu_top     routed, ECO,  +5.4      0         +0.28   0         0      5,035 um2 cells;
+(run B)                            5_7_hold,     core_clk            fast                     SIGNOFF PASS; flat
+                                   sign-off                                                   met; clock report
+                                   (85dae05)                                                  fails
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -190,3 +201,15 @@ one clone and build folder: the partition's views written again with
 derated check arcs, and the top built again on them. Its row gives the
 command's run on that top (SIGNOFF FAIL on ir and record; slack, routing,
 LVS and DRC pass; hold +1.3 ps) and flat timing.
+
+Run `fcu_tree_mean` rebuilds both levels from a clean checkout on a new
+build machine (every earlier build folder was lost with the old one). The
+top's tree stages balance its registers to the partition registers' mean
+arrival, derated, which `flow/fcu_port/tree_mean.tcl` measures on the
+routed partition; the derated input checks take each table's largest arc.
+Run A is `make signoff` at commit 796b499 (after a first attempt at
+e26d5be stopped at the route entry, -38.0 ps, the global route row), run B
+`make signoff` at 85dae05 in a copy of run A's folder, with the new stage
+`5_7_hold`. Run B is the release run: both levels SIGNOFF PASS, flat timing
+met in both modes at SS and FF, the flat clock report failing on core_clk.
+
