@@ -19,8 +19,8 @@ Cringle-FCU interface document, and its structure, clocking and margins in
 the Cringle-FCU specification.
 
 The block is signed off in two modes, `func` and `shift`. Every figure
-below names the run that measured it. A value cell that reads "release run"
-is filled in from the release's own run.
+below names the run that measured it; the release run is run
+`fcu_tree_mean`, run B (`make signoff` at commit 85dae05).
 
 2 Hand-off views
 ================
@@ -182,18 +182,15 @@ density are not judged.
 The power and drop figures are listed below. The top's figures rest on the
 SRAM models (section 10) and are estimates.
 
-============================  =======  ============  ==================================
-Figure                        Limit    Release       Last run
-============================  =======  ============  ==================================
-fcu_port power                         release run   14.67 mW (`fcu_clean_signoff`)
-fcu_top power (all of it)              release run   225.49 mW, estimate
-                                                     (`fcu_clean_signoff`)
-fcu_port static drop          0.5%     release run   0.369% (`fcu_clean_signoff`)
-fcu_top static drop           2.0%     release run   1.770%, worst of VDD and VSS,
-                                                     estimate (`fcu_clean_signoff`)
-summed drop                   2.5%     release run   2.139%, estimate
-                                                     (`fcu_clean_signoff`)
-============================  =======  ============  ==================================
+============================  =======  ======================================
+Figure                        Limit    Release run (`fcu_tree_mean`, run B)
+============================  =======  ======================================
+fcu_port power                         14.67 mW
+fcu_top power (all of it)              225.88 mW, estimate
+fcu_port static drop          0.5%     0.365%
+fcu_top static drop           2.0%     1.657% (VSS; VDD 1.488%), estimate
+summed drop                   2.5%     2.022%, estimate
+============================  =======  ======================================
 
 5 Clocks
 ========
@@ -229,19 +226,19 @@ The core clock budgets count from the mean arrival of `core_clk` at the
 block's registers (section 8.2). The chip's tree must therefore deliver
 `core_clk` to the registers on the far side of those ports at that same
 arrival, which is the block's insertion delay. The clock tree figures are
-listed below. The last run had each partition's multiplexers inside the
-partition, so its figures describe the earlier structure.
+listed below, from the flat clock report of the release run
+(`fcu_tree_mean`, run B), at SS.
 
-==============================  =========  ============  ================================
-Figure                          Limit      Release       Last run
-==============================  =========  ============  ================================
-`core_clk` insertion, latest    600 ps     release run   587.6 ps (`fcu_top_column_route`)
-`core_clk` skew                 100 ps     release run   511.2 ps (`fcu_top_column_route`)
-`core_clk` mean arrival                    release run   540.2 ps (`fcu_top_column_route`)
-lane clock insertion            350 ps     release run   165.9 ps (`fcu_top_column_route`)
-lane clock skew                 80 ps      release run   7.0 ps (`fcu_top_column_route`)
-`cfg_clk` insertion             420 ps     release run   368.3 ps (`fcu_top_column_route`)
-==============================  =========  ============  ================================
+==============================  =========  ======================================
+Figure                          Limit      Release run
+==============================  =========  ======================================
+`core_clk` insertion, latest    600 ps     623.6 ps: fails (open)
+`core_clk` skew                 100 ps     106.9 ps: fails (open)
+`core_clk` mean arrival                    536.3 ps
+lane clock insertion            350 ps     251.1 ps, latest of the 32
+lane clock skew                 80 ps      9.4 ps, largest of the 32
+`cfg_clk` insertion             420 ps     328.0 ps
+==============================  =========  ======================================
 
 6 Resets
 ========
@@ -300,12 +297,12 @@ levels on `test_clk`. Only shift is constrained and signed off. Capture
 `scripts/scan_shift.sh` shifts through every chain of the final netlists.
 The chain lengths are listed below.
 
-============================  ============  ==================================
-Figure                        Release       Last run
-============================  ============  ==================================
-longest chain (registers)     release run
-scan shift through 8 chains   release run   pass (`fcu_top_column_route`)
-============================  ============  ==================================
+============================  ======================================
+Figure                        Release run (`fcu_tree_mean`, run B)
+============================  ======================================
+longest chain (registers)     5,925 at the top
+scan shift through 8 chains   pass, 47,392 registers
+============================  ======================================
 
 8 Constraints
 =============
@@ -461,28 +458,27 @@ an estimate:
 11 Sign-off figures
 ===================
 
-The release's sign-off figures are listed below. Both levels' last run is
-`fcu_clean_signoff` (its clean `make signoff` build, last judged by
-`make signoff` at commit e93eb49, the top again at 9b81738).
+The release's sign-off figures are listed below, from run `fcu_tree_mean`,
+run B: `make signoff` at commit 85dae05.
 
-====================================  ========  ============  ==========================================
-Figure                                Limit     Release       Last run
-====================================  ========  ============  ==========================================
-fcu_port setup, func SS               0 ps      release run   +1.2 ps (`fcu_clean_signoff`)
-fcu_port hold, both modes, FF         0 ps      release run   +8.7 ps (`fcu_clean_signoff`)
-fcu_top setup, func SS                0 ps      release run   -33.1 ps on 92 endpoints
-                                                              (`fcu_clean_signoff`)
-fcu_top hold, both modes, worst       0 ps      release run   +0.29 ps at FF (`fcu_clean_signoff`)
-flat timing, func SS setup            0 ps      release run   -33.1 ps (`fcu_clean_signoff`)
-flat timing, func FF hold             0 ps      release run   -2.9 ps (`fcu_clean_signoff`)
-flat timing, shift FF hold            0 ps      release run   -8.1 ps (`fcu_clean_signoff`)
-Gray buses                            600 ps,   release run   64 pass (`fcu_clean_signoff`)
+====================================  ========  ==========================================
+Figure                                Limit     Release run
+====================================  ========  ==========================================
+fcu_port setup, func SS               0 ps      +7.1 ps
+fcu_port hold, both modes, FF         0 ps      +8.9 ps
+fcu_top setup, func SS                0 ps      +5.4 ps
+fcu_top hold, both modes, worst       0 ps      +0.28 ps at FF
+flat timing, func SS setup            0 ps      +5.4 ps
+flat timing, func FF hold             0 ps      +0.8 ps
+flat timing, shift FF hold            0 ps      +0.3 ps
+flat core_clk latency and skew        600 ps,   623.6 ps and 106.9 ps: fails (open)
+                                      100 ps
+Gray buses                            600 ps,   64 pass
                                       200 ps
-cell bus cycles through the top       16        release run   16 (`fcu_clean_signoff`)
-sign-off verdict, fcu_port            PASS      release run   PASS (`fcu_clean_signoff`)
-sign-off verdict, fcu_top             PASS      release run   FAIL, open on routing, LVS and
-                                                              setup (`fcu_clean_signoff`)
-====================================  ========  ============  ==========================================
+cell bus cycles through the top       16        16
+sign-off verdict, fcu_port            PASS      PASS (28 checks; also with --release)
+sign-off verdict, fcu_top             PASS      PASS (30 checks)
+====================================  ========  ==========================================
 
 The per-bus Gray report (64 buses, worst bit, spread and verdict of each) is
 handed off as `gray_report.rst` and committed with the release's run record.

@@ -2,9 +2,9 @@
 .. fcu_tree_mean.rst  both levels rebuilt, the top balanced to the partitions' mean
 .. ============================================================================
 
-==============================================================================
+===================================================================================
 Both levels rebuilt from a clean checkout, the top balanced to the partitions' mean
-==============================================================================
+===================================================================================
 
 1 Runs
 ======
@@ -240,8 +240,19 @@ clock report                      FAIL      core_clk 516.7 to 623.6 ps over 28,6
                                             sinks: latency over 600 ps and skew
                                             106.9 ps over 100 ps; lanes and cfg_clk pass
 summed IR drop                    pass      2.022% (0.365% and 1.657%) against 2.5%
-hand-off                          see 7
+hand-off                          pass      662 s: GDS, LEF, Liberty (three corners,
+                                            one a session), netlist, SPEF and SDC of
+                                            both levels, and the Gray report
 ================================  ========  ==========================================
+
+In run B's build, `signoff run signoff/fcu_port.toml --release` (its own
+`--out`) gave SIGNOFF PASS, 28 checks; the same for `fcu_top` was still running when this record was written
+(its verdict follows below once it ends).
+`make signoff` summed 13 passed and 1 failed (the clock report).
+
+Run A and run B took the command's verdicts and the own checks with
+`build/` on the build machine's local disk; CI (`.ci/run` in a fresh clone
+with an empty HOME) passed on commit 85dae05, 7 passed.
 
 7 Outcome
 =========

@@ -98,8 +98,8 @@ fcu_derated_views      fcu_top     routed, ECO,  +5.4      0         +1.3    0  
 fcu_tree_mean          fcu_top     global        -38.0     -320.8    +10.0   0         n/a    top balanced to
                                    route         core_clk            fast                     partitions' mean
 fcu_tree_mean          fcu_top     routed, ECO,  +5.4      0         -1.7    0         0      run A: SIGNOFF FAIL
-(run A)                            sign-off      core_clk            shift TT                 on slack, clocks;
-                                   (796b499)                                                  flat met
+(run A)                            sign-off      core_clk            shift                    on slack, clocks;
+                                   (796b499)                         TT                       flat met
 fcu_tree_mean          fcu_port    routed,       +7.1      0         +8.9    0         0      4,271 um2 cells;
 (run B)                            sign-off      core_clk            fast                     SIGNOFF PASS
 fcu_tree_mean          fcu_top     routed, ECO,  +5.4      0         +0.28   0         0      5,035 um2 cells;
