@@ -246,13 +246,12 @@ hand-off                          pass      662 s: GDS, LEF, Liberty (three corn
 ================================  ========  ==========================================
 
 In run B's build, `signoff run signoff/fcu_port.toml --release` (its own
-`--out`) gave SIGNOFF PASS, 28 checks; the same for `fcu_top` was still running when this record was written
-(its verdict follows below once it ends).
+`--out`) gave SIGNOFF PASS, 28 checks, and the same for `fcu_top` SIGNOFF PASS,
+30 checks (3,439 s with -j 4, ended 03:34 UTC, after the tag).
 `make signoff` summed 13 passed and 1 failed (the clock report).
 
-Run A and run B took the command's verdicts and the own checks with
-`build/` on the build machine's local disk; CI (`.ci/run` in a fresh clone
-with an empty HOME) passed on commit 85dae05, 7 passed.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed on commits
+85dae05 and 8f7d254, 7 passed each.
 
 7 Outcome
 =========

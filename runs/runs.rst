@@ -210,6 +210,6 @@ routed partition; the derated input checks take each table's largest arc.
 Run A is `make signoff` at commit 796b499 (after a first attempt at
 e26d5be stopped at the route entry, -38.0 ps, the global route row), run B
 `make signoff` at 85dae05 in a copy of run A's folder, with the new stage
-`5_7_hold`. Run B is the release run: both levels SIGNOFF PASS, flat timing
+`5_7_hold`. Run B is the release run (tag `v1.0` on commit 8f7d254): both levels SIGNOFF PASS, flat timing
 met in both modes at SS and FF, the flat clock report failing on core_clk.
 

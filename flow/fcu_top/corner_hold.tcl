@@ -5,10 +5,10 @@
 # The ECO sessions load the slow and fast corners together, or one of them,
 # and sign-off judges the typical corner too. In run fcu_tree_mean the
 # command read hold in mode shift at TT at -1.7 ps on one endpoint,
-# u_reg_file.response_data[27] into u_axil_slave.s_axil_rdata[27], after
-# the ECO's threshold voltage swaps had taken it from -20.8 ps to -4.1 ps
-# on the slow and fast corners; the path's cells were RVT already, so no
-# slower flavour was left.
+# u_reg_file.request_address_q[1] into u_axil_slave.core_ready_q/SI, after
+# the ECO's threshold voltage swaps had taken it from -19.7 ps to -4.5 ps
+# with the slow and fast corners loaded; the path's cells were RVT
+# already, so no slower flavour was left.
 #
 # This session loads one mode (CORNER_HOLD_MODE) and one corner
 # (FCU_CORNERS) with the extracted wires of its input, and puts a delay
@@ -22,7 +22,7 @@
 # of setup at SS on the global route's estimate against about 20 ps for
 # the buffer.
 #
-# Before that, a register whose clock pin the tree builder hung on a net
+# In the same edit, a register whose clock pin the tree builder hung on a net
 # that also drives the tree's own buffers, above the leaves, moves to the
 # leaf net of the nearest register of its tree. In run fcu_tree_mean
 # u_local_state.report_block_q[6] hung on clknet_5_2_0, 41 ps before its
@@ -54,10 +54,10 @@ if {$mode eq "shift"} {
 tree_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Targets in ps. On that route the flow's extraction read the same path at
-# +4.4 ps, 6.1 ps above the command's, and a first version with a 5 ps
-# target put buffers ahead of three pins (-1.7 to +4.6 ps); the target
-# leaves 10 ps.
+# Targets in ps. On that route the flow's extraction read the three worst
+# pins as the command did (-1.7, +4.4 and +4.6 ps), and a first version
+# with a 5 ps target put buffers ahead of those three; the target leaves
+# 10 ps, which took 18 pins there.
 set hold_target  10.0
 set setup_guard  50.0
 set buffer_limit 40

@@ -26,9 +26,10 @@ buffers in the 12 um east column at the spine's height.
 **Status: both levels pass the `signoff` command (SIGNOFF PASS), but the
 design is not signed off: the project's flat clock report of the hierarchy
 fails on core_clk (latency 623.6 ps against 600 ps, skew 106.9 ps against
-100 ps).** Release 1.0 is tagged `v1.0` on the commit that carries this
-README; its figures come from its own `make signoff` run, with that miss
-open in `signoff/pending`. The RTL is frozen and both testbenches pass,
+100 ps).** Release 1.0 is tagged `v1.0` on commit 8f7d254, whose README
+figures come from its own `make signoff` run (run B at commit 85dae05;
+the commits between change documents only), with that miss open in
+`signoff/pending`. Later commits change documents and comments only. The RTL is frozen and both testbenches pass,
 with coverage and mutants above their bars at both levels.
 
 The figures come from run `fcu_tree_mean` (its record in `runs/`), run B:
@@ -44,7 +45,8 @@ tree builder hung above the leaves and mends hold at TT in mode shift.
 
 - `fcu_port`: SIGNOFF PASS, 28 checks; setup +7.1 ps at SS, hold +8.9 ps
   at FF, IR drop 0.365%.
-- `fcu_top`: SIGNOFF PASS, 30 checks; setup +5.4 ps at SS, hold +0.28 ps at
+- `fcu_top`: SIGNOFF PASS, 30 checks, also with `--release` (run after
+  the tag, on the same build); setup +5.4 ps at SS, hold +0.28 ps at
   FF, IR drop 1.657%, routing, LVS, DRC, clocks (port skew 34.2 ps against
   50 ps) and mutants pass.
 - Own checks: flat timing of the hierarchy passes in both modes at SS and
@@ -81,7 +83,7 @@ project's scripts' on that extraction, all from run `fcu_tree_mean`, run B
 | `fcu_top` partition pins on tracks | every M4, M5 and M6 pin | floorplan check passes on both rows | `fcu_top_clock_mux`, `scripts/check_floorplan.tcl` |
 | `fcu_top` global route | no overflow | 0 edges; setup -38.0 ps on 16 `tx_ready` endpoints (SS), hold +10.0 ps (FF) on the estimate, 8,890 hold buffers | `fcu_tree_mean` |
 | `fcu_top` detailed route | no marker | 0 markers; 0 after `5_6_unbuffer` (33 hold buffers off the `tx_ready` inputs) and after `5_7_hold` (18 delay buffers, one clock pin moved) | `fcu_tree_mean` (run B) |
-| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `fcu_tree_mean` (run B, 85dae05) |
+| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; SIGNOFF PASS with `--release` on the same build | `fcu_tree_mean` (run B, 85dae05) |
 | `fcu_top` logic checks | pass | rtl, equiv, gatesim, bench, coverage, mutants, crossings and structure pass | same |
 | `fcu_top` setup, the command's extraction | met | +5.4 ps (func, SS); met at every corner and mode | same |
 | `fcu_top` hold, the command's extraction | met | met in both modes at every corner, +0.28 ps at FF, +9.2 ps in mode shift at TT | same |
