@@ -92,6 +92,7 @@ module reg_file (
   logic [31:0] response_data_q;
   logic        core_ready_q;
   logic        memory_busy_q;
+  logic        memory_dropped_q;
 
   // Registers
   logic        sweep_enable_q;
@@ -131,6 +132,7 @@ module reg_file (
   logic [31:0] read_value;
   logic        memory_start;
   logic        memory_done;
+  logic        memory_dropped;
   logic [15:0] stall_rise;
   logic [15:0] irq_clear;
 
@@ -163,6 +165,11 @@ module reg_file (
                       & (request_write_data_q[11:8] <= MEMORY_MERGE);
 
   assign memory_done  = memory_busy_q & ((bank_done != 8'd0) | local_done | merge_done);
+
+  // A cfg_rst_n alone drops the request of a running access, which still
+  // ends but is not answered. Its completion must not answer a later
+  // request that waits for it.
+  assign memory_dropped = memory_dropped_q | ~request_valid_q;
 
   // -- Read and decode -------------------------------------------------------
 
@@ -210,6 +217,7 @@ module reg_file (
       response_error_q <= 1'b0;
       response_data_q  <= 32'd0;
       memory_busy_q    <= 1'b0;
+      memory_dropped_q <= 1'b0;
     end else begin
       core_ready_q <= 1'b1;
       if (start && !memory_start) begin
@@ -217,7 +225,7 @@ module reg_file (
         response_error_q <= ~listed
                           | (request_write_q & (request_address_q == ADDR_MEM_CTRL));
         response_data_q  <= request_write_q ? 32'd0 : read_value;
-      end else if (memory_done) begin
+      end else if (memory_done && !memory_dropped) begin
         ack_q            <= 1'b1;
         response_error_q <= 1'b0;
         response_data_q  <= 32'd0;
@@ -228,6 +236,10 @@ module reg_file (
         memory_busy_q <= 1'b1;
       else if (memory_done)
         memory_busy_q <= 1'b0;
+      if (memory_start)
+        memory_dropped_q <= 1'b0;
+      else if (memory_busy_q && !request_valid_q)
+        memory_dropped_q <= 1'b1;
     end
   end
 
