@@ -16,38 +16,33 @@ FLAT_SPEF_fast := FF
 # flat_run: script, mode, corner, further environment
 define flat_run
 	@mkdir -p $(FLAT)/logs
-	$(FLAT_ENV) $(4) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(FLAT)/$(2)_$(3) \
+	$(FLAT_ENV) $(4) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
 	    FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/$(FLAT_SPEF_$(3)).spef FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(FLAT_SPEF_$(3)).spef \
-	    $(FLAT_STA) scripts/$(1).tcl 2>&1 | tee $(FLAT)/logs/$(1)_$(2)_$(3).log
+	    $(FLAT_STA) scripts/$(1).tcl 2>&1 | tee $(FLAT)/logs/$(1)_$(2)_$(3)$(5).log
 endef
 
-.PHONY: flat-timing flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast gray-report clock-report flat-checks-bad
+# Setup at SS, hold at SS and FF, in each mode
+FLAT_SESSIONS := func-slow-setup func-slow-hold func-fast-hold shift-slow-setup shift-slow-hold shift-fast-hold
 
-# All four sessions run, and the target fails after them if any failed
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS)) gray-report clock-report flat-checks-bad
+
+# Every session runs, and the target fails after them if any failed
 flat-timing:
-	$(MAKE) -k flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
+	$(MAKE) -k -j 3 $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
-flat-timing-func-slow:
-	$(call flat_run,flat_timing,func,slow)
-
-flat-timing-func-fast:
-	$(call flat_run,flat_timing,func,fast)
-
-flat-timing-shift-slow:
-	$(call flat_run,flat_timing,shift,slow)
-
-flat-timing-shift-fast:
-	$(call flat_run,flat_timing,shift,fast)
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
+	$(call flat_run,flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),\
+	    FLAT_CHECK=$(word 3,$(subst -, ,$*)) FLAT_REPORTS=$(FLAT)/$(subst -,_,$*),_$(word 3,$(subst -, ,$*)))
 
 # The per-bus table is a hand-off item, written to be committed with the
 # release's run record.
 FLAT_GRAY_TABLE ?= $(FLAT)/gray_report.rst
 
 gray-report:
-	$(call flat_run,gray_report,func,slow,FLAT_GRAY_TABLE=$(FLAT_GRAY_TABLE))
+	$(call flat_run,gray_report,func,slow,FLAT_GRAY_TABLE=$(FLAT_GRAY_TABLE) FLAT_REPORTS=$(FLAT)/gray)
 
 clock-report:
-	$(call flat_run,clock_report,func,slow)
+	$(call flat_run,clock_report,func,slow,FLAT_REPORTS=$(FLAT)/clock)
 
 # Each script fails on its bad input
 flat-checks-bad:
@@ -60,6 +55,11 @@ flat-checks-bad:
 	grep -q "^u_port_5 .* 22  rd .*FAIL" $(FLAT)/bad/gray.log
 	grep -q "^fcu_port  *u_port_5/g_lane\[2\].u_buffer  *rd_gray_q, core_clk to rx_lane_clk_22 .*FAIL" \
 	    $(FLAT)/bad/gray/gray_report.rst
+	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow FLAT_CHECK=hold FLAT_EDIT=tests/cases/hold_late_capture.tcl FLAT_REPORTS=$(FLAT)/bad/hold_slow \
+	    FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/SS.spef FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/SS.spef \
+	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/bad/hold_slow.log 2>&1; test $$? -eq 1
+	grep -q "^flat func slow hold, clocks propagated" $(FLAT)/bad/hold_slow/summary.rpt
+	grep -q "^flat_timing: FAIL [0-9]* groups or crossings with negative hold slack" $(FLAT)/bad/hold_slow.log
 	$(FLAT_ENV) FLAT_EDIT=tests/cases/clock_late_leaf.tcl FLAT_REPORTS=$(FLAT)/bad/clock \
 	    $(FLAT_STA) scripts/clock_report.tcl > $(FLAT)/bad/clock.log 2>&1; test $$? -eq 1
 	grep -q "^rx_lane_clk_13 .*FAIL" $(FLAT)/bad/clock.log

@@ -76,15 +76,16 @@ proc setting {name default} {
 
 set mode   [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER slow]
+set check  [setting FLAT_CHECK [expr {$corner eq "slow" ? "setup" : "hold"}]]
 set clocks [setting FLAT_CLOCKS propagated]
-if {$mode ni {func shift} || $corner ni {slow fast} || $clocks ni {propagated ideal}} {
-    stop "FLAT_MODE func|shift, FLAT_CORNER slow|fast, FLAT_CLOCKS propagated|ideal"
+if {$mode ni {func shift} || $corner ni {slow fast} || $check ni {setup hold} || $clocks ni {propagated ideal}} {
+    stop "FLAT_MODE func|shift, FLAT_CORNER slow|fast, FLAT_CHECK setup|hold, FLAT_CLOCKS propagated|ideal"
 }
 set port_netlist [setting FLAT_PORT_NETLIST ""]
 set top_netlist  [setting FLAT_TOP_NETLIST ""]
 set port_spef    [setting FLAT_PORT_SPEF none]
 set top_spef     [setting FLAT_TOP_SPEF none]
-set reports      [setting FLAT_REPORTS build/flat/${mode}_$corner]
+set reports      [setting FLAT_REPORTS build/flat/${mode}_${corner}_$check]
 set ::env(FLOW_HOME) [setting FLOW_HOME /opt/orfs/flow]
 set ::env(FCU_VT)    [setting FCU_VT "LVT RVT SLVT"]
 
@@ -373,8 +374,7 @@ if {[info exists ::flat_session_only]} {
 # One search over all path groups, sorted by the capture clock. Paths under
 # set_max_delay count with the clock of their endpoint. A search per group
 # would repeat the walk over every endpoint for each clock.
-set check [expr {$corner eq "slow" ? "setup" : "hold"}]
-set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set delay [expr {$check eq "setup" ? "max" : "min"}]
 set failures 0
 
 proc capture_clock {path} {
