@@ -106,7 +106,9 @@ Port                           Dir    Clock       Function
 `sts_stalled[1:0]`             out    core        transmit direction is stalled
 `sts_crc_errors_L[7:0]`        out    core        CRC errors, saturating
 `sts_link_downs_L[7:0]`        out    core        up-to-down changes, saturating
-`sts_overflows_L[7:0]`         out    core        words or updates lost, saturating
+`sts_overflows_L[7:0]`         out    core        words lost to a full elastic buffer and
+                                                  updates lost to a full update queue,
+                                                  saturating
 `core_clk`                     in     n/a         core clock, 1.0 GHz (`test_clk` in `shift`)
 `core_rst_n`                   in     async       core reset
 `scan_mode`                    in     static      1 in mode `shift`
@@ -124,9 +126,11 @@ is 39 bits.
 
 `cell_out` equals `cell_in` delayed by exactly two cycles whenever
 `cell_out[319]` is high. While `cell_out[319]` is low the other 319 bits hold
-the last valid cell and carry no meaning. A cell is never repeated, lost or
-reordered. During core reset and in the two cycles after it `cell_out[319]` is
-low.
+the last valid cell and carry no meaning. Outside a core reset, a cell is never
+repeated, lost or reordered. A core reset empties both stages at the third
+rising edge after `core_rst_n` falls, and the cells in them are lost. From that
+edge `cell_out[319]` is low until the first cell carried after the reset
+(section 5) comes out.
 
 3.3 Receive path
 ----------------
@@ -215,13 +219,17 @@ dropped. Once high, `bc_ready_L` stays high until a handshake on
 Transmitted messages are spaced by the token interval: the handshake of a
 message on `tx_*` comes at least `cfg_token_interval` cycles after the previous
 handshake on the same link, and exactly that many when messages are waiting.
-After a longer gap the next message is offered at once. The top never drives a
-`cfg_token_interval` below 39.
+After a longer gap a block is offered on `tx_valid_L` 4 cycles after its
+handshake on `bc_valid_L`. A changed `cfg_token_interval` applies at once,
+counted from the last handshake. The top never drives a `cfg_token_interval`
+below 39.
 
 A link whose offered message has waited with `tx_ready_L` low for more than 4
 token intervals is stalled. `sts_stalled[L]` is then high. When that message is
 taken, the stall ends and the link posts a re-send event, so that the whole
-table is sent again.
+table is sent again. A message taken after `tx_ready_L` was low at exactly
+4 x interval edges causes no stall. One taken later stalls the link at least
+for the cycle after its handshake and posts the re-send event.
 
 A disabled link offers no new message and discards broadcast blocks. A message
 already offered stays offered until taken.
@@ -230,8 +238,9 @@ already offered stays offered until taken.
 ------------
 
 Each counter counts up by one for each event and holds at 255. A
-`cfg_clear_counters` pulse sets every counter of both links to 0. A core reset
-does the same.
+`cfg_clear_counters` pulse sets every counter of both links to 0, and a core
+reset does the same. A clear in the cycle of an increment leaves the counter
+at 0.
 
 4 Top `fcu_top`
 ===============
@@ -286,17 +295,17 @@ The register master samples and drives `s_axil_*` on the rising edge of
 
 The state lives in ten single-port SRAMs. Each holds the words below.
 
-==================  =====  ===============  ========================================
-Memory              Count  Address          Word
-==================  =====  ===============  ========================================
-reach bank b        8      {k[3:0], L[3:0]} link L's state of block 16b+k, as the
-                                            message's state field
-local state         1      block            group i at bits 4i+3 (flag) and
-                                            4i+2:4i (profile)
-merge state         1      block            group i at bits 4i+3 (reachable),
-                                            4i+2 (congested), 4i+1 (sent
-                                            reachable) and 4i (sent congested)
-==================  =====  ===============  ========================================
+==================  =====  =================  ========================================
+Memory              Count  Address            Word
+==================  =====  =================  ========================================
+reach bank b        8      {k[3:0], L[3:0]}   link L's state of block 16b+k, as the
+                                              message's state field
+local state         1      block              group i at bits 4i+3 (flag) and
+                                              4i+2:4i (profile)
+merge state         1      block              group i at bits 4i+3 (reachable),
+                                              4i+2 (congested), 4i+1 (sent
+                                              reachable) and 4i (sent congested)
+==================  =====  =================  ========================================
 
 4.3 Updates and the crossbar
 ----------------------------
@@ -347,10 +356,10 @@ alive.
 The sweep reads all eight banks in step, one address a cycle, address
 `{k, L}` with L counting fastest. After the 16 reads of `k` it has accumulated
 blocks 16b+k for b 0 to 7. A full sweep is 256 reads. A cycle in which any bank
-is busy (update write, zero pass or any register access) holds the sweep, so with no
-such traffic a sweep takes exactly 256 cycles and each block is evaluated once
-in every 256 cycles, at the same point of the sweep. `CTRL.sweep_enable` low
-stops the sweep at the end of a block.
+is busy (update write, zero pass or a register access to that bank) holds the
+sweep, so with no such traffic a sweep takes exactly 256 cycles and each block
+is evaluated once in every 256 cycles, at the same point of the sweep.
+`CTRL.sweep_enable` low stops the sweep after the 16 reads of one `k`.
 
 A link counts in the merge only while its mask bit and its `LINK_DOWNSTREAM`
 bit are both set. For each group:
@@ -411,7 +420,8 @@ reports.
 
 The register map is below. Addresses are byte addresses. A register that is
 not listed reads 0 and answers SLVERR to reads and writes. A write to a
-read-only register is ignored and answered OKAY.
+read-only register is ignored and answered OKAY. Bits outside the listed
+fields read 0, and writes to them are ignored.
 
 =========  =================  ======  ===========  ========================================
 Address    Name               Access  Reset        Fields
@@ -449,13 +459,13 @@ bit that is set by hardware in the cycle of a write that clears it stays set.
 
 A write to MEM_CTRL starts one access. Memory 0 to 7 is reach bank 0 to 7
 (8-bit address, bits 31:0 of the word), 8 the local state and 9 the merge state
-(7-bit address, 64-bit word). The write response is sent when the access is
-done. A memory number above 9 accesses nothing and is answered SLVERR, and
-MEM_CTRL still keeps the written fields. MEM_CTRL reads back its three fields
-and 0 elsewhere. A read leaves the word in MEM_RDATA, with MEM_RDATA_HI 0
-after a reach bank read. The reach banks are not initialised, so a word of a
-link that has never been up reads whatever the SRAM holds. Each access waits for a free cycle of its
-memory's port, as below.
+(7-bit address in bits 6:0, bit 7 ignored, 64-bit word). The write response is
+sent when the access is done. A memory number above 9 accesses nothing and is
+answered SLVERR, and MEM_CTRL still keeps the written fields. A read leaves the
+word in MEM_RDATA, with MEM_RDATA_HI 0 after a reach bank read. The reach banks
+are not initialised, so a word of a link that has never been up reads whatever
+the SRAM holds. Each access waits for a free cycle of its memory's port, as
+below.
 
 ==============  ==============================================================
 Memory          Slot
@@ -480,6 +490,8 @@ The outcome where requests meet on one word is as follows.
   sweep. Either is correct.
 - A register write to a reach bank and an update to the same word: whichever
   is written last stays. The order is free.
+- A register write to a reach bank word and the zero pass of that word's link:
+  whichever is written last stays. The order is free.
 - A register write to the merge state and the sweep: whichever writes last
   stays. The order is free, and the next sweep corrects the word.
 
@@ -516,11 +528,19 @@ Reset               Result
                     return to reset, every link goes down, the mask is
                     cleared, the local and merge state are initialised again;
                     `upd_ready`, `hpq_ready`, `bc_ready`, `bm_depth_ready` and
-                    the AXI ready signals are low, and `cell_out[319]` is low
+                    the AXI ready signals are low, and `cell_out[319]` is low;
+                    an AXI transaction that waits for its response when the
+                    core logic enters reset is answered SLVERR, with read
+                    data 0
 `cfg_rst_n`         the AXI slave returns to idle and drops an unfinished
                     transaction; the registers keep their values; AXI ready
                     signals and `cfg_irq` are low, and `s_axil_bvalid` and
-                    `s_axil_rvalid` are low from the moment `cfg_rst_n` falls
+                    `s_axil_rvalid` are low from the moment `cfg_rst_n` falls;
+                    an indirect access that waits for its memory is still
+                    carried out (a read still loads MEM_RDATA_LO and
+                    MEM_RDATA_HI) but is never answered, and a MEM_CTRL write
+                    taken after the reset waits until that access has ended,
+                    then runs and is answered when its own access is done
 ==================  ===========================================================
 
 A reset input reaches the logic only through its synchronizer, on both edges.

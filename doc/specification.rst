@@ -193,13 +193,18 @@ The top routes signals up to M7. M8 and M9 carry the supply mesh.
 -------------
 
 A partition has three bands. The lane band along the outer edge holds the lane
-registers, the elastic buffers with both pointer sides, deskew, CRC, link
-state, token buckets and message builders, so that every Gray pointer bus stays
-inside the band and never crosses the cell bus. The bus band in the middle holds
-the two 320-bit stages, stage 1 at the west edge and stage 2 at the east edge,
-with the cell pins on M4 and M6 at mid height. The spine band holds the queues,
-the broadcast holders and the configuration registers. Only registered
-`core_clk` signals cross the bus band, on vertical layers.
+registers, the elastic buffers with both pointer sides, deskew, CRC and link
+state, so that every Gray pointer bus stays inside the band and never crosses
+the cell bus. The bus band in the middle holds the two 320-bit stages, stage 1
+at the west edge and stage 2 at the east edge, with the cell pins on M4 and M6
+at mid height. The spine band holds the queues, the token buckets, the message
+builders with their broadcast holders, and the configuration registers. The
+message builders sit there because `bc_valid_L` loads the block holder with no
+register in between.
+
+Only `core_clk` signals cross the bus band, on vertical layers. They are
+registered, the `tx_*` outputs included, except `tx_ready_L`, which runs
+unregistered from its pin on the outer edge to the message builder.
 
 Partitions route M1 to M6 and bring their supply out as M6 straps. A cell
 pin keeps at least 72 nm from the nearest strap on its layer, the spacing
@@ -239,11 +244,11 @@ of skew never takes a link down at any lane phase.
 7.3 Queues
 ----------
 
-A neighbour sends at most one message per 39 `core_clk` cycles on a link
-(section 7.4), so the partition's 8-entry update queue covers 312 cycles with
-`upd_ready_L` low. The longest such wait is after a core reset, when all 16
-links come up together and the top serves their zero passes one after the
-other: 16 x (16 + 1) = 272 cycles.
+A neighbour sends at most one message per 32 lane words on a link, which is
+38.54 ns at the fastest lane (section 7.4), so the partition's 8-entry update
+queue covers 308 cycles with `upd_ready_L` low. The longest such wait is after
+a core reset, when all 16 links come up together and the top serves their zero
+passes one after the other: 16 x (16 + 1) = 272 cycles.
 
 The event queue holds 2 entries. A link-up waits for room, a link-down replaces
 the newest entry of a full queue, and a re-send event is not queued behind a
@@ -541,11 +546,32 @@ to back) and `FIGURE cell_bus_cycles N`. The design review table
 (doc/design_review.rst) names the run that covers each finding.
 
 The RTL is frozen at commit 0175859. Every later RTL change needs a reason
-from a report, a review finding or a failing test, and is listed with it
-here. None has been made. From the freeze on, CI also runs the coverage
-check of both levels.
+from a report, a review finding or a failing test, and is listed with it in
+the table below. From the freeze on, CI also runs the coverage check of both
+levels.
+
++--------------------------------+---------+----------------------------------------+
+| Change                         | Commit  | Reason                                 |
++================================+=========+========================================+
+| clock multiplexers moved from  | 80446bd | each partition clock pin then carries  |
+| the partition to the top       |         | the clock of its mode, so the          |
+|                                |         | partition's one timing view holds in   |
+|                                |         | both modes and has no `test_clk` pin   |
++--------------------------------+---------+----------------------------------------+
+| `cfg_rst_n` gates              | 80446bd | AMBA AXI requires a slave to drive     |
+| `s_axil_bvalid` and            |         | BVALID and RVALID low during reset,    |
+| `s_axil_rvalid` directly       |         | and the slave's registers clear only   |
+|                                |         | after the reset synchronizer           |
++--------------------------------+---------+----------------------------------------+
+| the completion of an indirect  | 77939be | the register port otherwise answered   |
+| access whose request was       |         | the next MEM_CTRL write with it        |
+| dropped by `cfg_rst_n` alone   |         | before that write's own access was     |
+| no longer raises the response  |         | done (Cringle-FCU interface, section   |
+|                                |         | 4.9)                                   |
++--------------------------------+---------+----------------------------------------+
 
 The project's own scripts cover what the `signoff` command does not measure:
 scan shift through every chain, the four-state reset simulation, flat timing of
-the whole hierarchy, clock insertion and skew per clock, the per-bus Gray
-report, the SLVT share and the floorplan rules.
+the whole hierarchy (setup at SS, hold at SS and FF, in both modes), clock
+insertion and skew per clock, the per-bus Gray report, the SLVT share and the
+floorplan rules.
