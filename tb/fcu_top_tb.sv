@@ -19,6 +19,10 @@ module fcu_top_tb;
   localparam int        DEPTH_HIGH          = 2000;
   localparam int        ERROR_LIMIT         = 20;
   localparam int        BURST               = 6;
+  localparam int        BANK1_FLOOD         = 8;
+  localparam int        BANK0_FLOOD         = 8;
+  localparam int        READ_DELAY          = 14;
+  localparam int        BANK_BUSY_MIN       = 60;
 
   localparam int        AXI_TIMEOUT         = 2000;
   localparam int        TX_QUIET            = 400;
@@ -1839,6 +1843,126 @@ module fcu_top_tb;
   endfunction
 
   // ==========================================================================
+  // Bank access across cfg_rst_n
+  // ==========================================================================
+  // Back-to-back updates from every given link to count distinct blocks of
+  // one bank. One word is left out, so that no update can land on it.
+  function automatic void flood_bank(bit [LINKS-1:0] links, int bank, int count, int spared_link,
+                                     int spared_block);
+    int blocks [$];
+    for (int link = 0; link < LINKS; link++) begin
+      if (!links[link])
+        continue;
+      blocks.delete();
+      for (int entry = 0; entry < 16; entry++)
+        if (link != spared_link || 16 * bank + entry != spared_block)
+          blocks.push_back(16 * bank + entry);
+      blocks.shuffle();
+      for (int index = 0; index < count; index++)
+        nb_change(link, blocks[index], next_group_state(link, scoreboard.neighbour_table[link][blocks[index]]));
+      nb_burst[link] = count - 1;
+      nb_gap[link] = 1;
+      nb_since[link] = 1;
+    end
+  endfunction
+
+  // cfg_rst_n drops a MEM_CTRL read that waits for a flooded bank 1, and a
+  // write of bank 0 word 7 follows in the first cycle after release. Bank 0
+  // stays busy well after bank 1 frees, so an answer at the end of the
+  // dropped read comes before the write is done. The SRAM is not visible
+  // from the bench, so the write counts as done only if the read right after
+  // its response is served as fast as on an idle register file.
+  task automatic check_access_reset();
+    bit [31:0]   value;
+    bit [31:0]   data;
+    bit [1:0]    response;
+    bit [1:0]    write_response;
+    logic [1:0]  model_response;
+    bit [63:0]   word;
+    logic [63:0] model_word;
+    int unsigned start;
+    int          idle_read;
+    int          write_cycles;
+    int          probe_read;
+
+    value = next_group_state(7, scoreboard.neighbour_table[7][0]);
+    reg_write(REG_MEM_WDATA_LO, value);
+    reg_write(REG_MEM_WDATA_HI, 32'h0);
+
+    axi_paused = 1'b1;
+    while (!axi_idle)
+      core_wait(1);
+    cfg_drive_point();
+    start = cycle;
+    axi_read_raw(REG_MEM_CTRL, data, response);
+    idle_read = cycle - start;
+
+    // Dropped read of bank 1 word 5, taken once the bank 1 flood has begun
+    flood_bank(16'h007F, 1, BANK1_FLOOD, 5, 16);
+    core_wait(READ_DELAY);
+    cfg_drive_point();
+    s_axil_awaddr = REG_MEM_CTRL;
+    s_axil_wdata = mem_command(1, 5, 1'b0);
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    write_open = 1'b1;
+    for (int waited = 0; waited < 50 && s_axil_awvalid; waited++) begin
+      cfg_sample_point();
+      if (s_axil_awready) begin
+        cfg_drive_point();
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+      end else begin
+        cfg_drive_point();
+      end
+    end
+    if (s_axil_awvalid)
+      fail("bench: MEM_CTRL read of bank 1 not taken");
+    flood_bank(16'hFF80, 0, BANK0_FLOOD, 7, 0);
+    cfg_rst_n = 1'b0;
+    window_faults = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    write_open = 1'b0;
+    scoreboard.model.write(REG_MEM_CTRL, mem_command(1, 5, 1'b0), model_response);
+    repeat (6)
+      cfg_drive_point();
+    @(posedge cfg_clk_out);
+    #(drive_skew / 2.0);
+    cfg_rst_n = 1'b1;
+
+    // Write of bank 0 word 7, then the read behind its response
+    start = cycle;
+    axi_write_raw(REG_MEM_CTRL, mem_command(0, 7, 1'b1), write_response);
+    write_cycles = cycle - start;
+    scoreboard.model.write(REG_MEM_CTRL, mem_command(0, 7, 1'b1), model_response);
+    scoreboard.set_neighbour(7, 0, value);
+    start = cycle;
+    axi_read_raw(REG_MEM_CTRL, data, response);
+    probe_read = cycle - start;
+    axi_paused = 1'b0;
+    note($sformatf("cfg_rst_n during a bank access: write answered after %0d cycles, next read %0d cycles, idle read %0d",
+                   write_cycles, probe_read, idle_read));
+
+    // Checks
+    if (write_response !== model_response)
+      fail($sformatf("MEM_CTRL write of bank 0 word 7 after cfg_rst_n answered %0d, expected %0d", write_response,
+                     model_response));
+    if (response != RESP_OKAY || data != mem_command(0, 7, 1'b1) || probe_read != idle_read)
+      fail($sformatf("MEM_CTRL write of bank 0 word 7 after cfg_rst_n answered before its access was done: the read behind it returned %08h, response %0d, after %0d cycles, an idle read takes %0d",
+                     data, response, probe_read, idle_read));
+    else if (write_cycles < BANK_BUSY_MIN)
+      fail($sformatf("bench: MEM_CTRL write of bank 0 answered after %0d cycles, bank 0 was not kept busy",
+                     write_cycles));
+    mem_read(0, 7, word, model_word);
+    if (word[31:0] !== value)
+      fail($sformatf("bank 0 word 7 reads %08h after the write across cfg_rst_n, expected %08h", word[31:0], value));
+  endtask
+
+  // ==========================================================================
   // Run: link-up
   // ==========================================================================
   task automatic run_linkup();
@@ -1916,6 +2040,11 @@ module fcu_top_tb;
     end
     check_status("after the bursts to bank 0");
     check_merge_words(0, 1, 15, "after the bursts to bank 0");
+
+    // Bank access across cfg_rst_n
+    check_access_reset();
+    wait_converged(4000, "bank access across cfg_rst_n");
+    check_status("after the bank access across cfg_rst_n");
   endtask
 
   task automatic corrupt_second_messages(bit [LINKS-1:0] links);
