@@ -125,6 +125,11 @@ PORT_TREE_slow ?= "core_clk 200 250" "rx_lane_clk_* 115 155"
 PORT_TREE_fast ?= "core_clk 114 143" "rx_lane_clk_* 67 93"
 PORT_PRE_TREE  ?= 0
 TOP_TREE       := $(if $(filter 1,$(PORT_PRE_TREE)),$(TOP)/tree_views,$(PORT_VIEWS))
+
+# The partition registers' mean arrival from each clock pin, which the tree
+# stages balance the top's registers to (flow/fcu_port/tree_mean.tcl). It is
+# set ahead of TOP_TREE_VIEWS, which expands it at once.
+PORT_TREE_FILE := $(PORT_VIEWS)/fcu_port_slow.tree
 TOP_TREE_VIEWS := $(TOP_TREE)/fcu_port.lef $(TOP_TREE)/fcu_port_slow.lib $(TOP_TREE)/fcu_port_fast.lib \
                   $(PORT_TREE_FILE)
 
@@ -135,10 +140,6 @@ $(TOP)/tree_views/fcu_port_%.lib: $(PORT_VIEWS)/fcu_port_%.lib flow/fcu_top/tree
 $(TOP)/tree_views/fcu_port.lef: $(PORT_VIEWS)/fcu_port.lef
 	@mkdir -p $(TOP)/tree_views
 	cp $< $@
-
-# The partition registers' mean arrival from each clock pin, which the tree
-# stages balance the top's registers to (flow/fcu_port/tree_mean.tcl)
-PORT_TREE_FILE := $(PORT_VIEWS)/fcu_port_slow.tree
 
 TOP_BACK_ENV := FLOW_HOME=$(FLOW_HOME) FCU_VT="$(TOP_VT)" FCU_THREADS=$(TOP_THREADS) \
                 TOP_BUILD=$(TOP) PORT_VIEWS=$(TOP_TREE) PORT_TREE_FILE=$(PORT_TREE_FILE)
