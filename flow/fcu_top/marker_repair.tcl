@@ -61,6 +61,179 @@ set after [marker_count $block]
 set unrouted_after [unrouted $block]
 puts "markers after: $after ([expr {[clock seconds] - $started}] s); signal nets without wire: $unrouted_after"
 
+# ============================================================================
+# Markers at a macro edge
+# ============================================================================
+
+# A net that runs on the first track along a macro edge and changes layer
+# there puts the via's enclosure on the next layer inside the spacing of the
+# macro's obstruction. In run fcu_access_reset the route left one such
+# marker above bank 3 (M3, net4147 on the first M2 track above the SRAM),
+# and fifteen more iterations only moved the via along the track. Such a
+# track is blocked for the whole edge while the net is routed anew, where no
+# other net has a wire on it, and the blockage is removed afterwards. A
+# route that meets the blockage also meets the macro's spacing without it.
+proc edge_markers {report block} {
+    set found {}
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set names [split [string trim $sources]]
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                       -> x1 y1 x2 y2 layer]} {
+            set net ""
+            set inst ""
+            foreach source $names {
+                regexp {^net:(.+)$} $source -> net
+                regexp {^inst:(.+)$} $source -> inst
+            }
+            set macro [expr {$inst eq "" ? "NULL" : [$block findInst $inst]}]
+            if {$net ne "" && $macro ne "NULL" && [[$macro getMaster] isBlock]} {
+                lappend found [list $net $macro $layer \
+                                   [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]]
+            }
+            set names {}
+        }
+    }
+    close $file
+    return $found
+}
+
+# Straight segments of a net's wire: layer, x1, y1, x2, y2
+proc wire_segments {net} {
+    set segments {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $segments
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {[set op [$decoder next]] != 12} {
+        if {$op in {0 1 2}} {
+            set previous {}
+        }
+        if {$op in {4 5}} {
+            set layer [[$decoder getLayer] getName]
+            set point [$decoder getPoint]
+            if {[llength $previous] && [lindex $previous 0] eq $layer} {
+                lappend segments [list $layer {*}[lrange $previous 1 2] {*}$point]
+            }
+            set previous [list $layer {*}$point]
+        }
+    }
+    return $segments
+}
+
+# The first track outside the macro edge that the marker touches, on each
+# layer where the net runs along that edge: layer and blockage rectangle
+proc edge_tracks {net macro marker} {
+    set tech [[ord::get_db] getTech]
+    set box [$macro getBBox]
+    lassign $marker mx1 my1 mx2 my2
+    set tracks {}
+    foreach segment [wire_segments $net] {
+        lassign $segment layer x1 y1 x2 y2
+        set tech_layer [$tech findLayer $layer]
+        set pitch [$tech_layer getPitch]
+        set half [expr {[$tech_layer getWidth] / 2}]
+        if {$y1 == $y2 && max($x1, $x2) > [$box xMin] && min($x1, $x2) < [$box xMax]} {
+            if {$my1 >= [$box yMax] - 1 && $y1 > [$box yMax] && $y1 - [$box yMax] <= $pitch} {
+                dict set tracks "$layer $y1" [list $layer [$box xMin] [$box yMax] [$box xMax] [expr {$y1 + $half}] h $y1]
+            } elseif {$my2 <= [$box yMin] + 1 && $y1 < [$box yMin] && [$box yMin] - $y1 <= $pitch} {
+                dict set tracks "$layer $y1" [list $layer [$box xMin] [expr {$y1 - $half}] [$box xMax] [$box yMin] h $y1]
+            }
+        }
+        if {$x1 == $x2 && max($y1, $y2) > [$box yMin] && min($y1, $y2) < [$box yMax]} {
+            if {$mx1 >= [$box xMax] - 1 && $x1 > [$box xMax] && $x1 - [$box xMax] <= $pitch} {
+                dict set tracks "$layer $x1" [list $layer [$box xMax] [$box yMin] [expr {$x1 + $half}] [$box yMax] v $x1]
+            } elseif {$mx2 <= [$box xMin] + 1 && $x1 < [$box xMin] && [$box xMin] - $x1 <= $pitch} {
+                dict set tracks "$layer $x1" [list $layer [expr {$x1 - $half}] [$box yMin] [$box xMin] [$box yMax] v $x1]
+            }
+        }
+    }
+    return [dict values $tracks]
+}
+
+# A track is blocked only where no other net has a wire on it
+proc track_free {block net track} {
+    lassign $track layer x1 y1 x2 y2 direction position
+    foreach other [$block getNets] {
+        if {$other eq $net || [$other getWire] eq "NULL"} continue
+        foreach segment [wire_segments $other] {
+            lassign $segment other_layer sx1 sy1 sx2 sy2
+            if {$other_layer ne $layer} continue
+            if {$direction eq "h" && $sy1 == $position && $sy2 == $position
+                && max($sx1, $sx2) >= $x1 && min($sx1, $sx2) <= $x2} {
+                return 0
+            }
+            if {$direction eq "v" && $sx1 == $position && $sx2 == $position
+                && max($sy1, $sy2) >= $y1 && min($sy1, $sy2) <= $y2} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+set edges {}
+if {$after} {
+    set edges [edge_markers $build/reports/${step}_drc.rpt $block]
+}
+if {$stage && $after && [llength $edges] == $after && $unrouted_after <= $unrouted_before} {
+    if {$after < $before} {
+        global_connect
+        write_db $output
+    } else {
+        exec cp --dereference $input $output
+    }
+    set tech [[ord::get_db] getTech]
+    set blockages {}
+    set nets {}
+    foreach edge $edges {
+        lassign $edge name macro layer marker
+        set net [$block findNet $name]
+        foreach track [edge_tracks $net $macro $marker] {
+            if {![track_free $block $net $track]} {
+                puts "edge marker $name: [lindex $track 0] track at [lindex $track 6] has other wires, left open"
+                continue
+            }
+            lassign $track track_layer x1 y1 x2 y2
+            lappend blockages [odb::dbObstruction_create $block [$tech findLayer $track_layer] $x1 $y1 $x2 $y2]
+            puts "edge marker $name at [$macro getName] on $layer: $track_layer track at\
+                  [ord::dbu_to_microns [lindex $track 6]] um blocked along the edge"
+        }
+        lappend nets $net
+    }
+    if {[llength $blockages]} {
+        set before_edges $after
+        grt::set_allow_congestion 1
+        global_route -start_incremental
+        foreach net [lsort -unique $nets] {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental -allow_congestion
+        set started [clock seconds]
+        detailed_route -output_drc $build/reports/${step}_edge_drc.rpt -droute_end_iter $iterations -verbose 1
+        foreach blockage $blockages {
+            odb::dbObstruction_destroy $blockage
+        }
+        set edge_markers [marker_count $block]
+        set edge_unrouted [unrouted $block]
+        puts "markers after the edge nets were routed anew: $edge_markers, $before_edges before\
+              ([expr {[clock seconds] - $started}] s); signal nets without wire: $edge_unrouted"
+        if {$edge_markers < $before_edges && $edge_unrouted <= $unrouted_before} {
+            global_connect
+            write_db $output
+            puts "marker repair: markers fell from $before to $edge_markers"
+        } else {
+            puts "marker repair: the edge route is kept out; markers $after, the file written before stands"
+        }
+        exit
+    }
+}
+
 # Markers that the iterations leave: their own nets are routed anew. In run
 # fcu_derated_views the iterations took the markers from 18 to 4, all one
 # end-of-line spacing between two nets on M2 in the west margin (x 5.55 um,
