@@ -73,6 +73,9 @@ puts "markers after: $after ([expr {[clock seconds] - $started}] s); signal nets
 # track is blocked for the whole edge while the net is routed anew, where no
 # other net has a wire on it, and the blockage is removed afterwards. A
 # route that meets the blockage also meets the macro's spacing without it.
+# The blockage reaches 0.2 um past both corners, since a blockage that ended
+# at the corner moved the via there (M3 corner spacing and a short at its
+# end, in a probe on the same database).
 proc edge_markers {report block} {
     set found {}
     set names {}
@@ -132,6 +135,7 @@ proc edge_tracks {net macro marker} {
     set tech [[ord::get_db] getTech]
     set box [$macro getBBox]
     lassign $marker mx1 my1 mx2 my2
+    set reach [ord::microns_to_dbu 0.2]
     set tracks {}
     foreach segment [wire_segments $net] {
         lassign $segment layer x1 y1 x2 y2
@@ -140,16 +144,20 @@ proc edge_tracks {net macro marker} {
         set half [expr {[$tech_layer getWidth] / 2}]
         if {$y1 == $y2 && max($x1, $x2) > [$box xMin] && min($x1, $x2) < [$box xMax]} {
             if {$my1 >= [$box yMax] - 1 && $y1 > [$box yMax] && $y1 - [$box yMax] <= $pitch} {
-                dict set tracks "$layer $y1" [list $layer [$box xMin] [$box yMax] [$box xMax] [expr {$y1 + $half}] h $y1]
+                dict set tracks "$layer $y1" [list $layer [expr {[$box xMin] - $reach}] [$box yMax] \
+                                                       [expr {[$box xMax] + $reach}] [expr {$y1 + $half}] h $y1]
             } elseif {$my2 <= [$box yMin] + 1 && $y1 < [$box yMin] && [$box yMin] - $y1 <= $pitch} {
-                dict set tracks "$layer $y1" [list $layer [$box xMin] [expr {$y1 - $half}] [$box xMax] [$box yMin] h $y1]
+                dict set tracks "$layer $y1" [list $layer [expr {[$box xMin] - $reach}] [expr {$y1 - $half}] \
+                                                       [expr {[$box xMax] + $reach}] [$box yMin] h $y1]
             }
         }
         if {$x1 == $x2 && max($y1, $y2) > [$box yMin] && min($y1, $y2) < [$box yMax]} {
             if {$mx1 >= [$box xMax] - 1 && $x1 > [$box xMax] && $x1 - [$box xMax] <= $pitch} {
-                dict set tracks "$layer $x1" [list $layer [$box xMax] [$box yMin] [expr {$x1 + $half}] [$box yMax] v $x1]
+                dict set tracks "$layer $x1" [list $layer [$box xMax] [expr {[$box yMin] - $reach}] \
+                                                       [expr {$x1 + $half}] [expr {[$box yMax] + $reach}] v $x1]
             } elseif {$mx2 <= [$box xMin] + 1 && $x1 < [$box xMin] && [$box xMin] - $x1 <= $pitch} {
-                dict set tracks "$layer $x1" [list $layer [expr {$x1 - $half}] [$box yMin] [$box xMin] [$box yMax] v $x1]
+                dict set tracks "$layer $x1" [list $layer [expr {$x1 - $half}] [expr {[$box yMin] - $reach}] \
+                                                       [$box xMin] [expr {[$box yMax] + $reach}] v $x1]
             }
         }
     }
@@ -208,11 +216,11 @@ if {$stage && $after && [llength $edges] == $after && $unrouted_after <= $unrout
     }
     if {[llength $blockages]} {
         set before_edges $after
-        grt::set_allow_congestion 1
-        global_route -start_incremental
         foreach net [lsort -unique $nets] {
             odb::dbWire_destroy [$net getWire]
         }
+        grt::set_allow_congestion 1
+        global_route -start_incremental
         global_route -end_incremental -allow_congestion
         set started [clock seconds]
         detailed_route -output_drc $build/reports/${step}_edge_drc.rpt -droute_end_iter $iterations -verbose 1
