@@ -55,12 +55,6 @@ if {$stage && !$before} {
     exit
 }
 
-set started [clock seconds]
-detailed_route -output_drc $build/reports/${step}_drc.rpt -droute_end_iter $iterations -verbose 1
-set after [marker_count $block]
-set unrouted_after [unrouted $block]
-puts "markers after: $after ([expr {[clock seconds] - $started}] s); signal nets without wire: $unrouted_after"
-
 # ============================================================================
 # Markers at a macro edge
 # ============================================================================
@@ -69,7 +63,10 @@ puts "markers after: $after ([expr {[clock seconds] - $started}] s); signal nets
 # there puts the via's enclosure on the next layer inside the spacing of the
 # macro's obstruction. In run fcu_access_reset the route left one such
 # marker above bank 3 (M3, net4147 on the first M2 track above the SRAM),
-# and fifteen more iterations only moved the via along the track. Such a
+# and fifteen more iterations only moved the via along the track. Markers
+# of the input that all lie at a macro edge are therefore repaired first,
+# in place of the iterations: a second route in one session kept the via
+# where it was, with the blockage in place. Such a
 # track is blocked for the whole edge while the net is routed anew, where no
 # other net has a wire on it, and the blockage is removed afterwards. A
 # route that meets the blockage also meets the macro's spacing without it.
@@ -185,17 +182,9 @@ proc track_free {block net track} {
     return 1
 }
 
-set edges {}
-if {$after} {
-    set edges [edge_markers $build/reports/${step}_drc.rpt $block]
-}
-if {$stage && $after && [llength $edges] == $after && $unrouted_after <= $unrouted_before} {
-    if {$after < $before} {
-        global_connect
-        write_db $output
-    } else {
-        exec cp --dereference $input $output
-    }
+[$block findMarkerCategory DRC] writeTR $build/reports/${step}_input_drc.rpt
+set edges [edge_markers $build/reports/${step}_input_drc.rpt $block]
+if {$stage && [llength $edges] == $before} {
     set tech [[ord::get_db] getTech]
     set blockages {}
     set nets {}
@@ -215,7 +204,6 @@ if {$stage && $after && [llength $edges] == $after && $unrouted_after <= $unrout
         lappend nets $net
     }
     if {[llength $blockages]} {
-        set before_edges $after
         foreach net [lsort -unique $nets] {
             odb::dbWire_destroy [$net getWire]
         }
@@ -229,18 +217,25 @@ if {$stage && $after && [llength $edges] == $after && $unrouted_after <= $unrout
         }
         set edge_markers [marker_count $block]
         set edge_unrouted [unrouted $block]
-        puts "markers after the edge nets were routed anew: $edge_markers, $before_edges before\
+        puts "markers after the edge nets were routed anew: $edge_markers, $before before\
               ([expr {[clock seconds] - $started}] s); signal nets without wire: $edge_unrouted"
-        if {$edge_markers < $before_edges && $edge_unrouted <= $unrouted_before} {
+        if {$edge_markers < $before && $edge_unrouted <= $unrouted_before} {
             global_connect
             write_db $output
             puts "marker repair: markers fell from $before to $edge_markers"
         } else {
-            puts "marker repair: the edge route is kept out; markers $after, the file written before stands"
+            puts "marker repair: the edge route is kept out; the input passes on"
+            exec cp --dereference $input $output
         }
         exit
     }
 }
+
+set started [clock seconds]
+detailed_route -output_drc $build/reports/${step}_drc.rpt -droute_end_iter $iterations -verbose 1
+set after [marker_count $block]
+set unrouted_after [unrouted $block]
+puts "markers after: $after ([expr {[clock seconds] - $started}] s); signal nets without wire: $unrouted_after"
 
 # Markers that the iterations leave: their own nets are routed anew. In run
 # fcu_derated_views the iterations took the markers from 18 to 4, all one
