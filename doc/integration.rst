@@ -458,25 +458,28 @@ an estimate:
 11 Sign-off figures
 ===================
 
-The release's sign-off figures are listed below, from run `fcu_tree_mean`,
-run B: `make signoff` at commit 85dae05.
+The sign-off figures of the latest build are listed below, from run
+`fcu_access_reset`: `make signoff` at commit 9ce88f8. Release 1.0 (tag
+`v1.0`) carries the figures of run `fcu_tree_mean`.
 
 ====================================  ========  ==========================================
-Figure                                Limit     Release run
+Figure                                Limit     Run fcu_access_reset
 ====================================  ========  ==========================================
-fcu_port setup, func SS               0 ps      +7.1 ps
-fcu_port hold, both modes, FF         0 ps      +8.9 ps
-fcu_top setup, func SS                0 ps      +5.4 ps
-fcu_top hold, both modes, worst       0 ps      +0.28 ps at FF
-flat timing, func SS setup            0 ps      +5.4 ps
-flat timing, func FF hold             0 ps      +0.8 ps
-flat timing, shift FF hold            0 ps      +0.3 ps
-flat core_clk latency and skew        600 ps,   623.6 ps and 106.9 ps: fails (open)
+fcu_port setup, func SS               0 ps      +1.2 ps
+fcu_port hold, both modes, FF         0 ps      +8.7 ps
+fcu_top setup, func SS                0 ps      +3.6 ps
+fcu_top hold, both modes, worst       0 ps      +5.7 ps at FF
+flat timing, func SS setup            0 ps      -7.0 ps: fails (open)
+flat timing, func SS hold             0 ps      +1.1 ps
+flat timing, func FF hold             0 ps      -8.3 ps: fails (open)
+flat timing, shift SS hold            0 ps      +3.4 ps
+flat timing, shift FF hold            0 ps      +5.7 ps
+flat core_clk latency and skew        600 ps,   620.2 ps and 105.4 ps: fails (open)
                                       100 ps
 Gray buses                            600 ps,   64 pass
                                       200 ps
 cell bus cycles through the top       16        16
-sign-off verdict, fcu_port            PASS      PASS (28 checks; also with --release)
+sign-off verdict, fcu_port            PASS      PASS (28 checks)
 sign-off verdict, fcu_top             PASS      PASS (30 checks)
 ====================================  ========  ==========================================
 

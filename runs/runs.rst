@@ -106,6 +106,14 @@ fcu_tree_mean          fcu_top     routed, ECO,  +5.4      0         +0.28   0  
 (run B)                            5_7_hold,     core_clk            fast                     SIGNOFF PASS; flat
                                    sign-off                                                   met; clock report
                                    (85dae05)                                                  fails
+fcu_access_reset       fcu_top     global        -9.0      -27.4     +10.0   0         n/a    register port fix;
+                                   route         core_clk            fast                     7,241 hold buffers
+fcu_access_reset       fcu_port    routed,       +1.2      0         +8.7    0         0      4,259 um2 cells;
+                                   sign-off      core_clk            fast                     SIGNOFF PASS
+fcu_access_reset       fcu_top     routed, ECO,  +3.6      0         +5.7    0         0      4,970 um2 cells;
+                                   sign-off      core_clk            fast                     SIGNOFF PASS; flat
+                                   (9ce88f8)                                                  -7.0 / -8.3 ps,
+                                                                                              clock report fails
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the

@@ -17,47 +17,47 @@ register port).
 
 ![fcu_top routed](doc/fcu_top_routed.png)
 
-The top of run `fcu_tree_mean`, 381.1 by 244.1 um, routed: the
+The top of run `fcu_access_reset`, 381.1 by 244.1 um, routed: the
 eight partitions in two rows, the north row R0 and the south row R180, the
 spine between them with the ten SRAMs in one row and the top's own logic,
 the cell bus port buffers in the 10.8 um west margin and the bus turn
 buffers in the 12 um east column at the spine's height.
 
 **Status: both levels pass the `signoff` command (SIGNOFF PASS), but the
-design is not signed off: the project's flat clock report of the hierarchy
-fails on core_clk (latency 623.6 ps against 600 ps, skew 106.9 ps against
-100 ps).** Release 1.0 is tagged `v1.0` on commit 8f7d254, whose README
-figures come from its own `make signoff` run (run B at commit 85dae05;
-the commits between change documents only), with that miss open in
-`signoff/pending`. Later commits change documents and comments only. The RTL is frozen and both testbenches pass,
-with coverage and mutants above their bars at both levels.
+design is not signed off. The project's flat timing of the hierarchy misses
+setup at SS in mode func by 7.0 ps and hold at FF in mode func by 8.3 ps,
+and its flat clock report fails on core_clk (latency 620.2 ps against
+600 ps, skew 105.4 ps against 100 ps).** Release 1.0 is tagged `v1.0` on
+commit 8f7d254. Since then the register file has been changed after the
+freeze (commit 77939be, listed in the specification, section 8), the top
+testbench checks that change, and flat timing also judges hold at SS. Both
+testbenches pass, with coverage and mutants above their bars at both
+levels.
 
-The figures come from run `fcu_tree_mean` (its record in `runs/`), run B:
-`make signoff` at commit 85dae05, in a build folder copied from run A of
-the same record (`make signoff` at commit 796b499 from a clean checkout on
-a new build machine), so that make rebuilt the top from its stage
-`5_7_hold` onward and ran every judgement and own check again. The flow at
-commit 85dae05 balances the top's registers to the partition registers'
-mean clock arrival with the derate, as flat timing and the port budgets
-count it (the middle of the views' clock-tree arcs had left them 27.6 ps
-early), and its last routing stage `5_7_hold` moves a register that the
-tree builder hung above the leaves and mends hold at TT in mode shift.
+The figures come from run `fcu_access_reset` (its record in `runs/`):
+`make signoff` at commit 9ce88f8, in a build folder that the same clone had
+filled from an empty folder on this build machine, the partition at commit
+1e74b64, whose partition sources are unchanged since, and the top from its
+synthesis at commit 50a1cdf. The stage `5_5_repair` at 9ce88f8 routes
+anew a net whose via the route had left inside a macro's spacing.
 
-- `fcu_port`: SIGNOFF PASS, 28 checks; setup +7.1 ps at SS, hold +8.9 ps
-  at FF, IR drop 0.365%.
-- `fcu_top`: SIGNOFF PASS, 30 checks, also with `--release` (run after
-  the tag, on the same build); setup +5.4 ps at SS, hold +0.28 ps at
-  FF, IR drop 1.657%, routing, LVS, DRC, clocks (port skew 34.2 ps against
+- `fcu_port`: SIGNOFF PASS, 28 checks; setup +1.2 ps at SS, hold +8.7 ps
+  at FF, IR drop 0.369%.
+- `fcu_top`: SIGNOFF PASS, 30 checks; setup +3.6 ps at SS, hold +5.7 ps at
+  FF, IR drop 1.819%, routing, LVS, DRC, clocks (port skew 23.3 ps against
   50 ps) and mutants pass.
-- Own checks: flat timing of the hierarchy passes in both modes at SS and
-  FF (func SS +5.4 ps, func FF +0.8 ps, shift FF +0.3 ps); scan shift of
-  both levels, the four-state reset simulation, the SLVT share (0%), the
-  Gray report (64 buses), the feed points and the summed IR drop (2.022%)
-  pass. The flat clock report fails on core_clk: its 28,604 sinks reach
-  from 516.7 to 623.6 ps; the top's own tree spans about 96 ps and its mean
-  stands 23.7 ps after the partitions' on the extracted wires.
+- Own checks: flat hold at SS passes in both modes (func +1.1 ps, shift
+  +3.4 ps), and mode shift meets setup at SS and hold at FF (+5.7 ps).
+  Mode func misses setup at SS (-7.0 ps on 11 message builder registers of
+  `u_port_3`, loaded from the broadcast valid) and hold at FF (-8.3 ps on 3
+  `bm_depth_group` inputs into `u_local_state`). Scan shift of both levels,
+  the four-state reset simulation, the SLVT share (0%), the Gray report (64
+  buses), the feed points, the summed IR drop (2.188%) and the hand-off
+  pass. The flat
+  clock report fails on core_clk: its 28,605 sinks reach from 514.8 to
+  620.2 ps. Each miss stands in `signoff/pending` with its cause.
 
-Runs before it (`fcu_spread_signoff`, `fcu_derated_views`, `fcu_clean_signoff`)
+Runs before it (`fcu_tree_mean`, `fcu_spread_signoff`, `fcu_derated_views`, `fcu_clean_signoff`)
 are recorded in `runs/`; their databases were lost with the old build
 machine.
 
@@ -67,51 +67,51 @@ Each figure names the run that made it. Timing is at the slow corner (SS,
 0.63 V, 100 C) unless a fast-corner (FF) figure is named, with the 5% derate
 and the uncertainties of the specification. The levels' figures are the
 `signoff` command's, on its own extraction, and the flat figures the
-project's scripts' on that extraction, all from run `fcu_tree_mean`, run B
-(`make signoff` at commit 85dae05), except where a row names another run.
+project's scripts' on that extraction, all from run `fcu_access_reset`
+(`make signoff` at commit 9ce88f8), except where a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; SIGNOFF PASS with `--release` on the same build | `fcu_tree_mean` (run B, 85dae05) |
-| `fcu_port` setup and hold, routed | met in both modes at SS, TT and FF | setup +7.1 ps (func, SS, `upd_ready_1`); hold +8.9 ps (func and shift, FF) | same |
-| `fcu_port` slew, capacitance | Liberty and SDC | worst slew 266.4 ps against 320 ps; capacitance met | same |
+| `fcu_port` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` not run on this build | `fcu_access_reset` (9ce88f8) |
+| `fcu_port` setup and hold, routed | met in both modes at SS, TT and FF | setup +1.2 ps (func, SS, `upd_ready_1`); hold +8.7 ps (func and shift, FF) | same |
+| `fcu_port` slew, capacitance | Liberty and SDC | worst slew 281.2 ps against 320 ps; capacitance met | same |
 | `fcu_port` routing, DRC and LVS | no marker | 0 routing violations, DRC passes outside the stock rules, LVS passes | same |
-| `fcu_port` static IR drop | 0.5% share of 2.5% | 0.365% | same |
-| `fcu_port` clock trees | core 250 ps, lane 280 ps from the pin | core_clk registers 194.2 to 211.6 ps from the pin at SS, derated, mean 203.5 ps (`tree_mean.tcl`); port skew 8.2 ps | same |
-| `fcu_port` cells and outline | about 24,000; at most 6,650 um2 | 24,493 synthesized; 4,271.3 um2 of cells; die 6,644.4 um2 | same |
+| `fcu_port` static IR drop | 0.5% share of 2.5% | 0.369% | same |
+| `fcu_port` clock trees | core 250 ps, lane 280 ps from the pin | core_clk registers 195.0 to 213.5 ps from the pin at SS, derated, mean 203.3 ps (`tree_mean.tcl`); port skew 9.6 ps | same |
+| `fcu_port` cells and outline | about 24,000; at most 6,650 um2 | 24,493 synthesized; 4,259.4 um2 of cells; die 6,644.4 um2 | same |
 | `fcu_top` outline | at most 93,100 um2, channels and column at most 12 um | 381.132 x 244.080 um = 93,027 um2, east column 11.988 um | same |
 | `fcu_top` partition pins on tracks | every M4, M5 and M6 pin | floorplan check passes on both rows | `fcu_top_clock_mux`, `scripts/check_floorplan.tcl` |
-| `fcu_top` global route | no overflow | 0 edges; setup -38.0 ps on 16 `tx_ready` endpoints (SS), hold +10.0 ps (FF) on the estimate, 8,890 hold buffers | `fcu_tree_mean` |
-| `fcu_top` detailed route | no marker | 0 markers; 0 after `5_6_unbuffer` (33 hold buffers off the `tx_ready` inputs) and after `5_7_hold` (18 delay buffers, one clock pin moved) | `fcu_tree_mean` (run B) |
-| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; SIGNOFF PASS with `--release` on the same build | `fcu_tree_mean` (run B, 85dae05) |
+| `fcu_top` global route | no overflow | 0 edges; setup -9.0 ps on 4 endpoints (SS, a `tx_ready` input), hold +10.0 ps (FF) on the estimate, 7,241 hold buffers | `fcu_access_reset` |
+| `fcu_top` detailed route | no marker | 1 marker after the route (a via at bank 3's edge), 0 after `5_5_repair` routed its net anew; 0 after `5_6_unbuffer` (12 hold buffers off the `tx_ready` inputs) and after `5_7_hold` (9 delay buffers) | `fcu_access_reset` |
+| `fcu_top` whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` not run on this build | `fcu_access_reset` (9ce88f8) |
 | `fcu_top` logic checks | pass | rtl, equiv, gatesim, bench, coverage, mutants, crossings and structure pass | same |
-| `fcu_top` setup, the command's extraction | met | +5.4 ps (func, SS); met at every corner and mode | same |
-| `fcu_top` hold, the command's extraction | met | met in both modes at every corner, +0.28 ps at FF, +9.2 ps in mode shift at TT | same |
-| `fcu_top` slew, capacitance | Liberty and SDC | worst slew 307.8 ps against 320 ps; capacitance met | same |
-| `fcu_top` IR drop at the bump points | 2% | 1.657% (VSS), 1.488% (VDD) | same |
+| `fcu_top` setup, the command's extraction | met | +3.6 ps (func, SS, `tx_ready_3`); met at every corner and mode | same |
+| `fcu_top` hold, the command's extraction | met | met in both modes at every corner, +5.7 ps at FF, +9.9 ps in mode shift at SS | same |
+| `fcu_top` slew, capacitance | Liberty and SDC | worst slew 316.3 ps against 320 ps; capacitance met | same |
+| `fcu_top` IR drop at the bump points | 2% | 1.819% (VSS), 1.186% (VDD) | same |
 | `fcu_top` routing and LVS | no marker, pass | both pass | same |
 | `fcu_top` DRC | no marker outside the stock rules | 0 on 195 of 975 windows | same |
-| `fcu_top` clock trees, the command's clocks check | 60 ps clock slew, port skew | 13 of 13 items pass; clock slew 38.6 ps, port skew 34.2 ps against 50 ps | same |
-| flat timing of the hierarchy | met in both modes at SS and FF | met: func SS +5.4 ps, func FF +0.8 ps, shift SS met, shift FF +0.3 ps | same |
-| Gray report, flat at SS | 64 buses, 600 ps, spread 200 ps | 64 buses pass | same, `runs/fcu_tree_mean_gray_report.rst` |
-| clock report, flat | core 600 ps, skew 100 ps; lanes 350 ps, skew 80 ps; cfg_clk 420 ps | **FAIL**: core_clk 516.7 to 623.6 ps over 28,604 sinks, skew 106.9 ps (open, `signoff/pending`); every lane and cfg_clk within limits | same |
+| `fcu_top` clock trees, the command's clocks check | 60 ps clock slew, port skew | 13 of 13 items pass; port skew 23.3 ps against 50 ps | same |
+| flat timing of the hierarchy | setup at SS, hold at SS and FF, both modes | **FAIL** in mode func: setup at SS -7.0 ps (11 endpoints), hold at FF -8.3 ps (3 endpoints); hold at SS +1.1 ps; mode shift met (hold at SS +3.4 ps, at FF +5.7 ps) (open, `signoff/pending`) | same |
+| Gray report, flat at SS | 64 buses, 600 ps, spread 200 ps | 64 buses pass | same, `runs/fcu_access_reset_gray_report.rst` |
+| clock report, flat | core 600 ps, skew 100 ps; lanes 350 ps, skew 80 ps; cfg_clk 420 ps | **FAIL**: core_clk 514.8 to 620.2 ps over 28,605 sinks, skew 105.4 ps (open, `signoff/pending`); every lane and cfg_clk within limits | same |
 | scan shift, four-state reset simulation | pass | scan shift passes through every chain of both levels; reset simulation passes on both final netlists | same |
-| summed IR drop | 2.5% | 2.022% (partition 0.365%, top 1.657%) | same |
-| SLVT share, each level | 35% or less | 0% at both levels (0 of 40,178 cells at the top): the flow uses LVT and RVT only | same |
+| summed IR drop | 2.5% | 2.188% (partition 0.369%, top 1.819%) | same |
+| SLVT share, each level | 35% or less | 0% at both levels (0 of 38,918 cells at the top): the flow uses LVT and RVT only | same |
 | cell bus cycles, partition | exactly 2 | 2 | partition testbench |
 | cell bus cycles, top | exactly 16 | 16 | top testbench |
 | sweep cycles | 256 or less | 256 | top testbench `sweep` |
 | depth report to readable flag | 4 cycles or less | 4 | top testbench `depth` |
-| line and branch coverage | 90% | partition 100% and 100%; top 97.9% and 96.8% | `fcu_clean_signoff` |
-| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20 | same |
+| line and branch coverage | 90% | partition 100% and 100%; top 97.9% and 96.8% | partition `fcu_clean_signoff`, top `fcu_access_reset` |
+| mutants caught | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20 (`fcu_clean_signoff`); top 29 of 30 and 18 of 20 (`fcu_access_reset`) | as named |
 
-The top's own logic is larger than planned (26,872 cells synthesized
-in runs `fcu_clean_signoff` and `fcu_tree_mean`, against 17,000 planned),
+The top's own logic is larger than planned (27,152 cells synthesized
+in run `fcu_access_reset`, against 17,000 planned),
 mostly the 16 crossbar skid
 buffers, the eight stage-2 arbiters with their write registers, and the
 read-ahead and result registers of the sweep and merge. Its hold repair
-added 8,890 buffers up to the global route in run `fcu_tree_mean`
-(7,104 in run `fcu_clean_signoff`).
+added 7,241 buffers up to the global route in run `fcu_access_reset`
+(8,890 in run `fcu_tree_mean`).
 
 ## Test command
 
@@ -131,7 +131,7 @@ the committed files, runs `signoff` on `fcu_port` while the top is built and
 on `fcu_top` once the partition's run has ended (the top's `levels` check
 reads that run), and then the project's own checks: scan shift through every chain of both
 levels, the four-state reset simulation on the final netlists, flat timing
-of the hierarchy in both modes at SS and FF, the Gray bus and clock reports,
+of the hierarchy (setup at SS, hold at SS and FF, in both modes), the Gray bus and clock reports,
 the SLVT share and the summed IR drop. A failing step does not stop the later
 ones. It takes hours and runs outside CI. `make handoff` collects each
 level's GDS, LEF, Liberty for each corner, final netlist, SPEF for each
@@ -173,12 +173,12 @@ Verilog and, for `make model`, rumur (Debian package `rumur`).
 | `port-views`, `port-views-bad` | partition LEF and Liberty, one corner a session, with derated input checks; the check of those tables on a view whose table was altered |
 | `port-check`, `port-early`, `port-signoff` | floorplan rules, early and whole sign-off of the partition |
 | `top-synth`, `top-floorplan`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-early` | top stages and early sign-off |
-| `top-eco`, `top-skew-bad` | the top's ECO (its later stages, `5_4_skew` for hold at the partitions' outputs, `5_5_repair` for five more router iterations, `5_6_unbuffer` for surplus hold buffers on setup misses and `5_7_hold` for registers above the tree's leaves and hold at TT in mode shift, come with `top-final`); the edit list reader on a bad list |
+| `top-eco`, `top-skew-bad` | the top's ECO (its later stages, `5_4_skew` for hold at the partitions' outputs, `5_5_repair` for a net at a macro edge routed anew or five more router iterations, `5_6_unbuffer` for surplus hold buffers on setup misses and `5_7_hold` for registers above the tree's leaves and hold at TT in mode shift, come with `top-final`); the edit list reader on a bad list |
 | `top-tree-bad` | the reader of the partition registers' mean clock arrival on a broken file |
 | `top-cluster-probe`, `top-marker-probe` | probes, not stages: the router's marker cluster at the bank 3 SRAM routed again; more router iterations on the ECO's database |
 | `top-image`, `top-route-image`, `port-route-image` | layout pictures under `runs/` and `doc/` |
 | `signoff`, `signoff-port`, `signoff-top`, `handoff` | whole sign-off of every level and the hand-off views |
-| `flat-timing`, `gray-report`, `clock-report` | flat timing, Gray bus and clock reports of the hierarchy |
+| `flat-timing`, `gray-report`, `clock-report` | flat timing of the hierarchy (setup at SS, hold at SS and FF, each mode), Gray bus and clock reports |
 | `reset-sim`, `reset-sim-final`, `slvt-share`, `port-scan-shift`, `top-scan-shift`, `ir-sum` | the project's own checks; each is seen to fail on a bad input through its `-bad` target or `flat-checks-bad` |
 | `model` | Murphi protocol models, outside CI |
 | `ci` | the landing checks |
