@@ -187,6 +187,10 @@ $(PORT)/views/fcu_port.lef: $(PORT)/views/fcu_port_slow.lib
 $(PORT)/views/fcu_port_slow.tree: $(PORT)/views/fcu_port_slow.lib flow/fcu_port/tree_mean.tcl constraints/fcu_port_func.sdc
 	$(call port_pinned_stage,tree_mean,tree_mean,TREE_DB=$(PORT_VIEW_DB) TREE_SPEF=$(PORT)/views/fcu_port_slow.spef TREE_OUTPUT=$@)
 
+# The same at the fast corner, for the top's hold on its port budgets
+$(PORT)/views/fcu_port_fast.tree: $(PORT)/views/fcu_port_fast.lib flow/fcu_port/tree_mean.tcl constraints/fcu_port_func.sdc
+	$(call port_pinned_stage,tree_mean,tree_mean_fast,TREE_DB=$(PORT_VIEW_DB) TREE_CORNER=fast TREE_SPEF=$(PORT)/views/fcu_port_fast.spef TREE_OUTPUT=$@)
+
 # The derated input checks stop on a view whose check table is not the
 # model's own path
 port-views-bad: $(PORT)/$(PORT_VIEW_DB)

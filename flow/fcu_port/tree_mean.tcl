@@ -12,9 +12,11 @@ source flow/fcu_port/settings.tcl
 # arcs give the least and the most of the partition's tree without derate,
 # and their middle is not the mean. This session gives the figure that the
 # top balances to: the mean, least and most arrival of the partition's
-# registers from each clock pin, at the slow corner, with the derates of
-# the constraints, on the extraction that the slow view was written from,
-# and with the 40 ps clock edge that the views assume at the pins.
+# registers from each clock pin, at one corner (TREE_CORNER, slow unless
+# named), with the derates of the constraints, on the extraction that the
+# corner's view was written from, and with the 40 ps clock edge that the
+# views assume at the pins. The fast corner's figures serve the top's hold
+# on the port budgets, which flat timing counts from those registers.
 #
 # Output, one line a clock pin pattern: pattern, count, least, most and
 # mean in ps, derated, then the view's least and most arcs for comparison.
@@ -22,8 +24,9 @@ source flow/fcu_port/settings.tcl
 set db     $::env(TREE_DB)
 set spef   $::env(TREE_SPEF)
 set output $::env(TREE_OUTPUT)
+set corner [expr {[info exists ::env(TREE_CORNER)] ? $::env(TREE_CORNER) : "slow"}]
 
-read_kit slow
+read_kit $corner
 read_db $build/$db
 set ::clock_tree_built 1
 kit_parasitics
