@@ -30,6 +30,11 @@
 # command's clocks check failed its port skew: 62.0 ps from the mean
 # against 50 ps.
 #
+# With CORNER_HOLD_TREE, the partition registers' arrivals at the
+# session's corner (flow/fcu_port/tree_mean.tcl), the session judges only
+# hold from the core-clock inputs, counted as flat timing counts them (see
+# below).
+#
 # CORNER_HOLD_INPUT is the routed database, with its parasitics beside it
 # (extract.tcl), and CORNER_HOLD_OUTPUT the result.
 
@@ -70,9 +75,64 @@ proc ps {seconds} {
     return [expr {1e12 * [sta::time_ui_sta $seconds]}]
 }
 
+# ============================================================================
+# Core-clock inputs from the hierarchy's mean
+# ============================================================================
+
+# The command counts the top's port budgets from the top register nearest
+# the mean of the top's own registers. Flat timing counts them from the
+# register nearest the mean of every register, and the partitions' 24,152
+# registers stand earlier than the top's. On run fcu_access_reset flat
+# timing took a u_port_7 register at 296.1 ps at FF, and hold from
+# bm_depth_group[0] into u_local_state missed by 8.3 ps there, where the
+# command read +9.1 ps. Each core-clock input therefore gets a second
+# minimum delay, from the partition clock pin whose registers' mean stands
+# nearest the hierarchy's, plus that mean, early. Hold then counts from
+# the earlier of the two references. The tree file's means are late, with
+# the constraints' derates of 1.05 late and 0.95 early.
+set search_from {}
+if {[info exists ::env(CORNER_HOLD_TREE)]} {
+    set tree_mean [dict get [read_port_tree_means $::env(CORNER_HOLD_TREE)] core_clk]
+    set middle_mean [expr {$tree_mean / 1.05}]
+    set early_mean  [expr {$tree_mean * 0.95 / 1.05}]
+    proc middle_arrival {pin} {
+        return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    }
+    set sum 0.0
+    set count 0
+    foreach pin [register_clock_pins core_clk] {
+        if {[string match u_cfg_clk_divider.* [get_full_name $pin]]} continue
+        set sum [expr {$sum + [middle_arrival $pin]}]
+        incr count
+    }
+    set top_mean [expr {$sum / $count}]
+    set port_pins [partition_clock_pins core_clk]
+    set port_count [lindex $port_registers 0]
+    foreach pin $port_pins {
+        set sum [expr {$sum + $port_count * ([middle_arrival $pin] + $middle_mean)}]
+        incr count $port_count
+    }
+    set flat_mean [expr {$sum / $count}]
+    set reference ""
+    foreach pin $port_pins {
+        set distance [expr {abs([middle_arrival $pin] + $middle_mean - $flat_mean)}]
+        if {$reference eq "" || $distance < $best} {
+            set reference $pin
+            set best $distance
+        }
+    }
+    set search_from [get_ports {tx_ready_* cell_in* bm_depth_valid bm_depth_group* bm_depth_value*}]
+    set_input_delay -clock core_clk -min -add_delay $early_mean -reference_pin $reference $search_from
+    set line [format "top registers %.1f ps (%d), hierarchy %.1f ps; core-clock inputs also from %s at %.1f ps plus %.1f ps" \
+                  $top_mean [llength [register_clock_pins core_clk]] $flat_mean [get_full_name $reference] \
+                  [get_property $reference arrival_min_rise] $early_mean]
+    puts $line
+    puts $report $line
+}
+
 set misses {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
-                  -group_path_count 200 -endpoint_path_count 1] {
+                  -group_path_count 200 -endpoint_path_count 1 {*}[expr {[llength $search_from] ? [list -from $search_from] : {}}]] {
     set pin [get_property $path endpoint]
     lappend misses [list [get_full_name $pin] [ps [get_property $path slack]]]
 }
@@ -220,20 +280,38 @@ foreach move $moves {
     $clock_pin connect $leaf_net
 }
 
+# From the core-clock inputs a pin can miss by more than one buffer's
+# delay, so it takes up to three, one a round.
 set index 0
 set added {}
-foreach entry $chosen {
-    lassign $entry name slack setup_slack
-    set pin [get_pins $name]
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    incr index
-    set buffer [insert_buffer -load_pins $pin -buffer_cell $delay_cell \
-                    -buffer_name corner_hold_$index -net_name corner_hold_net_$index \
-                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-    lappend added [sta::sta_to_db_inst $buffer]
-    set line [format "%s: hold %.1f ps, setup %.1f ps: %s ahead of it" $name $slack $setup_slack $delay_cell]
-    puts $line
-    puts $report $line
+set rounds [expr {[llength $search_from] ? 3 : 1}]
+for {set round 1} {$round <= $rounds && [llength $chosen]} {incr round} {
+    foreach entry $chosen {
+        lassign $entry name slack setup_slack
+        set pin [get_pins $name]
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        incr index
+        set buffer [insert_buffer -load_pins $pin -buffer_cell $delay_cell \
+                        -buffer_name corner_hold_$index -net_name corner_hold_net_$index \
+                        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+        lappend added [sta::sta_to_db_inst $buffer]
+        set line [format "%s: hold %.1f ps, setup %.1f ps: %s ahead of it" $name $slack $setup_slack $delay_cell]
+        puts $line
+        puts $report $line
+    }
+    set again {}
+    foreach entry [expr {$round < $rounds ? $chosen : {}}] {
+        set name [lindex $entry 0]
+        set paths [find_timing_paths -path_delay min -from $search_from -to [get_pins $name] -group_path_count 1]
+        if {![llength $paths]} continue
+        set slack [ps [get_property [lindex $paths 0] slack]]
+        set setup_paths [find_timing_paths -path_delay max -to [get_pins $name] -group_path_count 1]
+        set setup_slack [expr {[llength $setup_paths] ? [ps [get_property [lindex $setup_paths 0] slack]] : 1e30}]
+        if {$slack < $hold_target && $setup_slack >= $setup_guard} {
+            lappend again [list $name $slack $setup_slack]
+        }
+    }
+    set chosen $again
 }
 
 # Only the new buffers move: every other cell is locked while they are

@@ -5,7 +5,7 @@
 source flow/fcu_top/views.tcl
 
 read_top_views
-read_db $build/5_7_hold.odb
+read_db $build/5_9_flat_hold.odb
 
 # Every gap in the rows is filled, so that the wells and rails run on.
 set fill_masters {}
