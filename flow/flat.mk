@@ -59,7 +59,7 @@ flat-checks-bad:
 	    FLAT_PORT_SPEF=$(FLAT_PORT)/parasitics/SS.spef FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/SS.spef \
 	    $(FLAT_STA) scripts/flat_timing.tcl > $(FLAT)/bad/hold_slow.log 2>&1; test $$? -eq 1
 	grep -q "^flat func slow hold, clocks propagated" $(FLAT)/bad/hold_slow/summary.rpt
-	grep -q "^flat_timing: FAIL [0-9]* groups or crossings with negative hold slack" $(FLAT)/bad/hold_slow.log
+	grep -q "^flat_timing: FAIL [0-9]* groups, crossings or slew counts that miss" $(FLAT)/bad/hold_slow.log
 	$(FLAT_ENV) FLAT_EDIT=tests/cases/clock_late_leaf.tcl FLAT_REPORTS=$(FLAT)/bad/clock \
 	    $(FLAT_STA) scripts/clock_report.tcl > $(FLAT)/bad/clock.log 2>&1; test $$? -eq 1
 	grep -q "^rx_lane_clk_13 .*FAIL" $(FLAT)/bad/clock.log

@@ -500,6 +500,24 @@ foreach crossing $crossings {
     report_checks {*}$options -path_delay $delay -format full_clock_expanded -fields {slew cap fanout} \
         -digits 1 >> $paths_file
 }
+
+# ============================================================================
+# Slew limits
+# ============================================================================
+
+# The partition's views give its input pins no slew limit, so neither
+# level's sign-off sees the edge that the top's wires deliver to the
+# partition's first cells. Here those cells carry their own Liberty limits,
+# and every pin over its limit counts, at SS.
+if {$corner eq "slow" && $check eq "setup"} {
+    set slew_count [sta::max_slew_violation_count]
+    puts $summary ""
+    puts $summary [format "%-32s %10d" "pins over their slew limit" $slew_count]
+    if {$slew_count} {
+        incr failures
+        report_check_types -max_slew -violators -digits 1 > $reports/slew.rpt
+    }
+}
 close $summary
 
 # ============================================================================
@@ -511,7 +529,7 @@ report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -for
 
 puts [read [open $reports/summary.rpt]]
 if {$failures} {
-    puts "flat_timing: FAIL $failures groups or crossings with negative $check slack"
+    puts "flat_timing: FAIL $failures groups, crossings or slew counts that miss"
     exit 1
 }
 puts "flat_timing: PASS"
