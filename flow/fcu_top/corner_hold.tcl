@@ -85,11 +85,13 @@ proc ps {seconds} {
 # registers stand earlier than the top's. On run fcu_access_reset flat
 # timing took a u_port_7 register at 296.1 ps at FF, and hold from
 # bm_depth_group[0] into u_local_state missed by 8.3 ps there, where the
-# command read +9.1 ps. Each core-clock input therefore gets a second
-# minimum delay, from the partition clock pin whose registers' mean stands
-# nearest the hierarchy's, plus that mean, early. Hold then counts from
-# the earlier of the two references. The tree file's means are late, with
-# the constraints' derates of 1.05 late and 0.95 early.
+# command read +9.1 ps. Each core-clock input's minimum delay is therefore
+# moved down, where it is later, to the early arrival of the partition
+# clock pin whose registers' mean stands nearest the hierarchy's, plus that
+# mean. OpenSTA keeps the least of two minimum delays on one clock edge,
+# with the last reference pin, so the move is a negative delay from the
+# constraints' own reference. The tree file's means are late, with the
+# constraints' derates of 1.05 late and 0.95 early.
 set search_from {}
 if {[info exists ::env(CORNER_HOLD_TREE)]} {
     set tree_mean [dict get [read_port_tree_means $::env(CORNER_HOLD_TREE)] core_clk]
@@ -121,11 +123,22 @@ if {[info exists ::env(CORNER_HOLD_TREE)]} {
             set best $distance
         }
     }
+    set flat_launch [expr {[get_property $reference arrival_min_rise] + $early_mean}]
+    set chosen_names [array names ::clock_arrival::chosen core_clk,*]
+    if {[llength $chosen_names] != 1} {
+        stage_fail "the constraints took [llength $chosen_names] core_clk references"
+        stage_verdict corner_hold
+    }
+    set top_reference $::clock_arrival::chosen([lindex $chosen_names 0])
+    set top_launch [get_property $top_reference arrival_min_rise]
     set search_from [get_ports {tx_ready_* cell_in* bm_depth_valid bm_depth_group* bm_depth_value*}]
-    set_input_delay -clock core_clk -min -add_delay $early_mean -reference_pin $reference $search_from
-    set line [format "top registers %.1f ps (%d), hierarchy %.1f ps; core-clock inputs also from %s at %.1f ps plus %.1f ps" \
-                  $top_mean [llength [register_clock_pins core_clk]] $flat_mean [get_full_name $reference] \
-                  [get_property $reference arrival_min_rise] $early_mean]
+    if {$flat_launch < $top_launch} {
+        set_input_delay -clock core_clk -min -add_delay [expr {$flat_launch - $top_launch}] \
+            -reference_pin $top_reference $search_from
+    }
+    set line [format "top registers %.1f ps (%d), hierarchy %.1f ps; inputs launched at %.1f ps (%s plus %.1f ps) against %.1f ps" \
+                  $top_mean [llength [register_clock_pins core_clk]] $flat_mean $flat_launch \
+                  [get_full_name $reference] $early_mean $top_launch]
     puts $line
     puts $report $line
 }
