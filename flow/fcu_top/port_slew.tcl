@@ -135,10 +135,35 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Only the nets into the partitions are repaired: every other net is held.
+# Repaired whole, the design lost 160 ps of setup in flat timing at SS,
+# where a wire buffer left a NAND2x1 in bank 5's write path driving 33 fF
+# at a 438 ps slew, and 41 top pins went over their limit.
+set port_nets {}
+foreach pin [get_pins u_port_*/*] {
+    if {[get_property $pin direction] eq "input" && ![string match *clk* [get_full_name $pin]]} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+            dict set port_nets [[sta::sta_to_db_net $net] getName] 1
+        }
+    }
+}
+set held {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $port_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+puts "[dict size $port_nets] nets into the partitions, [llength $held] nets held"
+
 grt::set_allow_congestion 1
 global_route -start_incremental
 est::set_parasitics_src placement
 repair_design -slew_margin 30 -cap_margin 20 -verbose
+foreach net $held {
+    $net setDoNotTouch 0
+}
 
 # Only the new and resized cells move: every other cell is locked while
 # they are legalized.
