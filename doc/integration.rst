@@ -418,6 +418,12 @@ corner. They leave out the items below.
   its arcs moved down by each output's late minus early arrival (6.1 to
   12.9 ps); the top's fast view does not, and chip integration should
   leave that margin on hold from the top's outputs.
+- Input slew. The views give their input pins no slew limit, and their
+  check arcs are scalars taken with a sharp edge at the pin. A level that
+  reads them must hold the slew at each input to the kit's 320 ps itself
+  (the top does so in stage `5_7_slew`) and keep the edge short where a
+  path's slack is thin: at 386 ps on `u_port_3/bc_valid_1` the view read
+  setup 69.9 ps better than flat timing (run `fcu_access_reset`).
 - Power. The views have no leakage or internal power groups.
 - The outline. The `area` attribute is the cell area, and the LEF gives the
   outline.

@@ -173,7 +173,7 @@ Verilog and, for `make model`, rumur (Debian package `rumur`).
 | `port-views`, `port-views-bad` | partition LEF and Liberty, one corner a session, with derated input checks; the check of those tables on a view whose table was altered |
 | `port-check`, `port-early`, `port-signoff` | floorplan rules, early and whole sign-off of the partition |
 | `top-synth`, `top-floorplan`, `top-place`, `top-timing`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-gds`, `top-early` | top stages and early sign-off |
-| `top-eco`, `top-skew-bad` | the top's ECO (its later stages, `5_4_skew` for hold at the partitions' outputs, `5_5_repair` for a net at a macro edge routed anew or five more router iterations, `5_6_unbuffer` for surplus hold buffers on setup misses and `5_7_hold` for registers above the tree's leaves and hold at TT in mode shift, come with `top-final`); the edit list reader on a bad list |
+| `top-eco`, `top-skew-bad` | the top's ECO (its later stages, `5_4_skew` for hold at the partitions' outputs, `5_5_repair` for a net at a macro edge routed anew or five more router iterations, `5_6_unbuffer` for surplus hold buffers on setup misses, `5_7_slew` for the slew limit at the partition inputs, `5_8_hold` for registers above the tree's leaves and hold at TT in mode shift and `5_9_flat_hold` for hold at FF from the core-clock inputs counted from the hierarchy's mean, come with `top-final`); the edit list reader on a bad list |
 | `top-tree-bad` | the reader of the partition registers' mean clock arrival on a broken file |
 | `top-cluster-probe`, `top-marker-probe` | probes, not stages: the router's marker cluster at the bank 3 SRAM routed again; more router iterations on the ECO's database |
 | `top-image`, `top-route-image`, `port-route-image` | layout pictures under `runs/` and `doc/` |
@@ -188,7 +188,8 @@ The top's stages read the partition's views from `PORT_VIEWS` (default
 `make port-views PORT_VIEW_DB=6_final.odb`). The tree stages balance the
 top's registers to the partition registers' mean clock arrival from each
 pin, at SS with the derate, which `flow/fcu_port/tree_mean.tcl` measures on
-the routed partition (`build/fcu_port/views/fcu_port_slow.tree`). A new
+the routed partition (`build/fcu_port/views/fcu_port_slow.tree`); the same
+figure at FF (`fcu_port_fast.tree`) serves stage `5_9_flat_hold`. A new
 partition view starts the top again from synthesis.
 
 The top's mutant draw leaves the partition out (`[[mutants.keep]]` in
