@@ -72,7 +72,11 @@ if {$stage && !$before} {
 # route that meets the blockage also meets the macro's spacing without it.
 # The blockage reaches 0.2 um past both corners, since a blockage that ended
 # at the corner moved the via there (M3 corner spacing and a short at its
-# end, in a probe on the same database).
+# end, in a probe on the same database). A marker counts at an edge where
+# it lies within a track pitch of it, inside or out: the first version of
+# stage 5_7_slew left a short between the macro of bank 2 and the M4
+# enclosure of a via on the first M5 track along its east edge, which
+# reached 12 nm into the macro.
 proc edge_markers {report block} {
     set found {}
     set names {}
@@ -140,19 +144,19 @@ proc edge_tracks {net macro marker} {
         set pitch [$tech_layer getPitch]
         set half [expr {[$tech_layer getWidth] / 2}]
         if {$y1 == $y2 && max($x1, $x2) > [$box xMin] && min($x1, $x2) < [$box xMax]} {
-            if {$my1 >= [$box yMax] - 1 && $y1 > [$box yMax] && $y1 - [$box yMax] <= $pitch} {
+            if {$my2 >= [$box yMax] - 1 && $my1 <= [$box yMax] + $pitch && $y1 > [$box yMax] && $y1 - [$box yMax] <= $pitch} {
                 dict set tracks "$layer $y1" [list $layer [expr {[$box xMin] - $reach}] [$box yMax] \
                                                        [expr {[$box xMax] + $reach}] [expr {$y1 + $half}] h $y1]
-            } elseif {$my2 <= [$box yMin] + 1 && $y1 < [$box yMin] && [$box yMin] - $y1 <= $pitch} {
+            } elseif {$my1 <= [$box yMin] + 1 && $my2 >= [$box yMin] - $pitch && $y1 < [$box yMin] && [$box yMin] - $y1 <= $pitch} {
                 dict set tracks "$layer $y1" [list $layer [expr {[$box xMin] - $reach}] [expr {$y1 - $half}] \
                                                        [expr {[$box xMax] + $reach}] [$box yMin] h $y1]
             }
         }
         if {$x1 == $x2 && max($y1, $y2) > [$box yMin] && min($y1, $y2) < [$box yMax]} {
-            if {$mx1 >= [$box xMax] - 1 && $x1 > [$box xMax] && $x1 - [$box xMax] <= $pitch} {
+            if {$mx2 >= [$box xMax] - 1 && $mx1 <= [$box xMax] + $pitch && $x1 > [$box xMax] && $x1 - [$box xMax] <= $pitch} {
                 dict set tracks "$layer $x1" [list $layer [$box xMax] [expr {[$box yMin] - $reach}] \
                                                        [expr {$x1 + $half}] [expr {[$box yMax] + $reach}] v $x1]
-            } elseif {$mx2 <= [$box xMin] + 1 && $x1 < [$box xMin] && [$box xMin] - $x1 <= $pitch} {
+            } elseif {$mx1 <= [$box xMin] + 1 && $mx2 >= [$box xMin] - $pitch && $x1 < [$box xMin] && [$box xMin] - $x1 <= $pitch} {
                 dict set tracks "$layer $x1" [list $layer [expr {$x1 - $half}] [expr {[$box yMin] - $reach}] \
                                                        [$box xMin] [expr {[$box yMax] + $reach}] v $x1]
             }
