@@ -186,6 +186,35 @@ proc track_free {block net track} {
     return 1
 }
 
+# Where other nets use the edge track elsewhere, only the net's own span
+# of it is blocked, 0.2 um longer at each end. After the first version of
+# stage 5_7_slew the first M5 track along bank 2's east edge carried other
+# nets, and its marker stayed through five iterations.
+proc net_track_span {net track} {
+    lassign $track layer x1 y1 x2 y2 direction position
+    set reach [ord::microns_to_dbu 0.2]
+    set low {}
+    set high {}
+    foreach segment [wire_segments $net] {
+        lassign $segment segment_layer sx1 sy1 sx2 sy2
+        if {$segment_layer ne $layer} continue
+        if {$direction eq "v" && $sx1 == $position && $sx2 == $position} {
+            lappend low [expr {min($sy1, $sy2) - $reach}]
+            lappend high [expr {max($sy1, $sy2) + $reach}]
+        } elseif {$direction eq "h" && $sy1 == $position && $sy2 == $position} {
+            lappend low [expr {min($sx1, $sx2) - $reach}]
+            lappend high [expr {max($sx1, $sx2) + $reach}]
+        }
+    }
+    if {![llength $low]} {
+        return $track
+    }
+    if {$direction eq "v"} {
+        return [list $layer $x1 [tcl::mathfunc::min {*}$low] $x2 [tcl::mathfunc::max {*}$high] $direction $position]
+    }
+    return [list $layer [tcl::mathfunc::min {*}$low] $y1 [tcl::mathfunc::max {*}$high] $y2 $direction $position]
+}
+
 [$block findMarkerCategory DRC] writeTR $build/reports/${step}_input_drc.rpt
 set edges [edge_markers $build/reports/${step}_input_drc.rpt $block]
 if {$stage && [llength $edges] == $before} {
@@ -197,8 +226,11 @@ if {$stage && [llength $edges] == $before} {
         set net [$block findNet $name]
         foreach track [edge_tracks $net $macro $marker] {
             if {![track_free $block $net $track]} {
-                puts "edge marker $name: [lindex $track 0] track at [lindex $track 6] has other wires, left open"
-                continue
+                set track [net_track_span $net $track]
+                if {![track_free $block $net $track]} {
+                    puts "edge marker $name: [lindex $track 0] track at [lindex $track 6] has other wires, left open"
+                    continue
+                }
             }
             lassign $track track_layer x1 y1 x2 y2
             lappend blockages [odb::dbObstruction_create $block [$tech findLayer $track_layer] $x1 $y1 $x2 $y2]
