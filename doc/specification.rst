@@ -471,24 +471,28 @@ they are that early. On the extracted wires of run `fcu_tree_mean` the
 top's registers stood 23.7 ps after the partitions' (564.3 against
 540.6 ps at SS).
 
-Three stages follow the routed repairs. `5_7_slew` holds every partition
-input to the kit's 320 ps slew limit, which the views do not carry, so
-that neither the top's repair nor the command's electrical check sees it
-(run `fcu_access_reset` left 218 partition inputs over the limit, up to
-896 ps). The views' input checks are scalars taken with a sharp edge, so
-a slow edge at a partition pin also makes the view optimistic: there
-`u_port_3/bc_valid_1` took 386 ps, and flat timing missed setup on its
-path by 7.0 ps where the top read +62.9 ps. `5_8_hold` moves a register
-that the tree builder hung above the leaves (on a net that also drives
-tree buffers) to the nearest leaf net of its tree, and puts a delay
-buffer ahead of each pin under 10 ps of hold at TT in mode shift, the one
-corner and mode that no earlier stage loads. `5_9_flat_hold` judges hold
-at FF from the core-clock inputs, counted from the partition registers'
-mean at FF (`fcu_port_fast.tree`) as well as from the command's
-reference. The command counts the top's port budgets from the top
-register nearest the mean of the top's own registers, while flat timing
-counts them from the register nearest the mean of all registers, which
-the partitions' 24,152 registers hold earlier.
+Two stages follow the routed repairs. `5_8_hold` moves a register that
+the tree builder hung above the leaves (on a net that also drives tree
+buffers) to the nearest leaf net of its tree, and puts a delay buffer
+ahead of each pin under 10 ps of hold at TT in mode shift, the one corner
+and mode that no earlier stage loads. `5_9_flat_hold` judges hold at FF
+from the core-clock inputs, counted from the partition registers' mean at
+FF (`fcu_port_fast.tree`) as well as from the command's reference. The
+command counts the top's port budgets from the top register nearest the
+mean of the top's own registers, while flat timing counts them from the
+register nearest the mean of all registers, which the partitions' 24,152
+registers hold earlier.
+
+The partition's views give their inputs no slew limit, so neither the
+top's repair nor the command's electrical check sees the edge that the
+top's wires deliver there: run `fcu_access_reset` left 218 partition
+inputs over the kit's 320 ps, up to 896 ps on `bc_data[20]`. The views'
+input checks are scalars taken with a sharp edge, so a slow edge also
+makes a view optimistic: `u_port_3/bc_valid_1` took 386 ps there, and
+flat timing missed setup on its path by 7.0 ps where the top read
++62.9 ps. Flat timing counts these pins. The stage `flow/fcu_top/port_slew.tcl`,
+which repairs the nets into the partitions to the limit, is not in the
+chain yet (run `fcu_port_slew`).
 
 Each SRAM clock pin (25 fF) has a BUFx12 leaf of its own, on the net that
 drives the nearest register leaf. Hung on a register leaf, the pin made up

@@ -114,6 +114,16 @@ fcu_access_reset       fcu_top     routed, ECO,  +3.6      0         +5.7    0  
                                    sign-off      core_clk            fast                     SIGNOFF PASS; flat
                                    (9ce88f8)                                                  -7.0 / -8.3 ps,
                                                                                               clock report fails
+fcu_port_slew          fcu_top     5_7_slew,     -160.4    -8266.2   -1.9    0         0      attempt 1, whole
+(attempt 1)                        flat on the   core_clk            shift                    design repaired; 41
+                                   command's                         SS                       pins over slew
+                                   extraction
+                                   (530b656)
+fcu_port_slew          fcu_top     routed, ECO,  +3.6      0         +5.7    0         0      4,971 um2 cells;
+                                   flat hold     core_clk            fast                     SIGNOFF PASS; flat
+                                   stage,                                                     -7.0 ps setup,
+                                   sign-off                                                   hold met, 218 slew
+                                   (83e695c)                                                  misses
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -221,3 +231,9 @@ e26d5be stopped at the route entry, -38.0 ps, the global route row), run B
 `5_7_hold`. Run B is the release run (tag `v1.0` on commit 8f7d254): both levels SIGNOFF PASS, flat timing
 met in both modes at SS and FF, the flat clock report failing on core_clk.
 
+Run `fcu_port_slew` is `make signoff` at commit 83e695c in the clone and
+folder of run `fcu_access_reset`, after two attempts at a stage that holds
+the partition inputs to the kit's slew limit (530b656, 69d1dee), which
+stays out of the chain. Stage `5_9_flat_hold` counts hold from the
+core-clock inputs from the hierarchy's mean: flat hold at FF now passes,
+while flat setup at SS and the new flat slew count fail.
