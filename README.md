@@ -28,8 +28,9 @@ buffers in the 12 um east column at the spine's height. Run
 design is not signed off. The project's flat timing of the hierarchy
 misses setup at SS in mode func by 7.0 ps, 218 partition input pins are
 over the kit's 320 ps slew limit in the flat design, and the flat clock
-report fails on core_clk (latency 620.2 ps against 600 ps, skew 105.4 ps against 100 ps).** Release 1.0 is tagged `v1.0`
-on commit 8f7d254. Since then the register file has been changed after
+report fails on core_clk (latency 620.2 ps against 600 ps, skew
+105.4 ps against 100 ps).** Release 1.0 is tagged `v1.0` on commit
+8f7d254. Since then the register file has been changed after
 the freeze (commit 77939be, listed in the specification, section 8), the
 top testbench checks that change, and flat timing judges hold at SS and
 counts slew misses. Both testbenches pass, with coverage and mutants
@@ -44,20 +45,22 @@ unchanged; the top was built again from stage `5_8_hold`.
   at FF, IR drop 0.369%.
 - `fcu_top`: SIGNOFF PASS, 30 checks; setup +3.6 ps at SS, hold +5.7 ps at
   FF, IR drop 1.819%; routing, LVS, DRC, clocks and mutants pass.
-- Own checks: flat hold passes in both modes at SS and FF (func +30.8 ps at SS and +6.5 ps at FF, shift +3.4 and +5.7 ps),
-  and mode shift meets setup at SS. Mode func misses setup at SS (-7.0 ps
+- Own checks: flat hold passes in both modes at SS and FF (func +30.8 ps
+  at SS and +6.5 ps at FF, shift +3.4 and +5.7 ps), and mode shift meets setup at SS. Mode func misses setup at SS (-7.0 ps
   on 11 message builder registers of `u_port_3`, loaded from the
   broadcast valid at a 386 ps slew, which the partition's view does not
   model), and 218 pins behind partition inputs are over their slew limit
   at SS. Scan shift of both levels, the four-state reset simulation, the
   SLVT share (0%), the Gray report (64 buses), the feed points, the summed IR
   drop (2.188%) and the hand-off pass. The flat clock report fails on
-  core_clk (latency 620.2 ps against 600 ps, skew 105.4 ps against 100 ps). Each miss stands in `signoff/pending` with its
-  cause and attempts.
+  core_clk (latency 620.2 ps against 600 ps, skew 105.4 ps against
+  100 ps). Each miss stands in `signoff/pending` with its cause and
+  attempts.
 
-Runs before it (`fcu_tree_mean`, `fcu_spread_signoff`, `fcu_derated_views`, `fcu_clean_signoff`)
-are recorded in `runs/`; their databases were lost with the old build
-machine.
+Runs before it are recorded in `runs/`. The top database of run
+`fcu_access_reset` was replaced by this run's, and those of
+`fcu_tree_mean`, `fcu_spread_signoff`, `fcu_derated_views` and
+`fcu_clean_signoff` were lost with the old build machine.
 
 ## Targets and results
 
