@@ -44,6 +44,12 @@ gray-report:
 clock-report:
 	$(call flat_run,clock_report,func,slow,FLAT_REPORTS=$(FLAT)/clock)
 
+# Probe, not a check: flat setup at SS with the broadcast valid drivers
+# sized up (flow/fcu_top/drive_probe.tcl)
+.PHONY: flat-drive-probe
+flat-drive-probe:
+	$(call flat_run,flat_timing,func,slow,FLAT_CHECK=setup FLAT_EDIT=flow/fcu_top/drive_probe.tcl FLAT_REPORTS=$(FLAT)/drive_probe,_drive_probe)
+
 # Each script fails on its bad input
 flat-checks-bad:
 	@mkdir -p $(FLAT)/bad

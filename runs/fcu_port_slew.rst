@@ -117,7 +117,21 @@ every other net held (69d1dee)   one marker at bank 2's east edge, which the
 ===============================  ==========================================
 
 Neither layout could be signed off, so commit 83e695c takes the stage out
-of the chain. Its script and make rule stay in the tree, and
+of the chain. A third attempt was a probe in flat timing alone, on this
+run's extraction with no layout change (`make flat-drive-probe`): the two
+top cells ahead of `u_port_3/bc_valid_1` took the strongest cell of their
+kind.
+
+::
+
+   drive probe: place4828 BUFx3_ASAP7_75t_R -> BUFx16f_ASAP7_75t_R
+   drive probe: _26402_ INVx4_ASAP7_75t_R -> INVx11_ASAP7_75t_R
+   core_clk                    5.1          0.0         0
+   spine into u_port_3                   113.8  u_broadcast.bc_valid$_SDFF_PN0_/QN -> ...
+   pins over their slew limit              215
+
+The wider cells were neither legalized nor routed, so the figure is an
+estimate; the sizing is the next stage to build. Its script and make rule stay in the tree, and
 `make build/fcu_top/5_7_slew.odb` runs it at 83e695c.
 
 4 A via at the edge of bank 2

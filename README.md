@@ -181,7 +181,7 @@ Verilog and, for `make model`, rumur (Debian package `rumur`).
 | `top-cluster-probe`, `top-marker-probe` | probes, not stages: the router's marker cluster at the bank 3 SRAM routed again; more router iterations on the ECO's database |
 | `top-image`, `top-route-image`, `port-route-image` | layout pictures under `runs/` and `doc/` |
 | `signoff`, `signoff-port`, `signoff-top`, `handoff` | whole sign-off of every level and the hand-off views |
-| `flat-timing`, `gray-report`, `clock-report` | flat timing of the hierarchy (setup at SS, hold at SS and FF, each mode), Gray bus and clock reports |
+| `flat-timing`, `gray-report`, `clock-report`, `flat-drive-probe` | flat timing of the hierarchy (setup at SS, hold at SS and FF, each mode, and the slew count at SS), Gray bus and clock reports; a probe of flat setup with the broadcast valid drivers sized up |
 | `reset-sim`, `reset-sim-final`, `slvt-share`, `port-scan-shift`, `top-scan-shift`, `ir-sum` | the project's own checks; each is seen to fail on a bad input through its `-bad` target or `flat-checks-bad` |
 | `model` | Murphi protocol models, outside CI |
 | `ci` | the landing checks |
