@@ -45,7 +45,8 @@ clock-report:
 	$(call flat_run,clock_report,func,slow,FLAT_REPORTS=$(FLAT)/clock)
 
 # Probe, not a check: flat setup at SS with the broadcast valid drivers
-# sized up (flow/fcu_top/drive_probe.tcl)
+# sized up (flow/fcu_top/drive_probe.tcl). It fails while the slew count
+# of the session does.
 .PHONY: flat-drive-probe
 flat-drive-probe:
 	$(call flat_run,flat_timing,func,slow,FLAT_CHECK=setup FLAT_EDIT=flow/fcu_top/drive_probe.tcl FLAT_REPORTS=$(FLAT)/drive_probe,_drive_probe)
