@@ -32,6 +32,17 @@ set step   [file rootname $output]
 
 set port_limit 320.0
 
+# The repair aims 40% under the limit. At 30% (run fcu_port_slew) five of
+# its repeaters came to 403 ps on the flow's extraction.
+set slew_margin 40
+
+proc iterm_centre {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # ============================================================================
 # Views with the limit
 # ============================================================================
@@ -148,19 +159,89 @@ foreach pin [get_pins u_port_*/*] {
         }
     }
 }
+grt::set_allow_congestion 1
+global_route -start_incremental
+
+# The partitions' scan inputs are bounded at 600 ps from the top's ports,
+# which lie on the left edge, 180 to 330 um from the far pins. On run
+# fcu_port_slew the repair's own buffering of those nets left
+# u_port_3/scan_in[0] 67.3 ps over its bound (491.4 ps before). A scan
+# input net over the limit instead gets evenly spaced strong repeaters on
+# the straight line from its driver to the partition pin, as many as keep
+# each stretch within 150 um, and is then held.
+set repeater_cell BUFx16f_ASAP7_75t_R
+set repeater_pitch 150.0
+set repeaters {}
+foreach entry $over {
+    set name [lindex $entry 0]
+    if {![string match {u_port_*/scan_in*} $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        stage_fail "$name: pin not found"
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq ""} {
+        stage_fail "$name: no driving cell"
+        continue
+    }
+    lassign [iterm_centre $driver] x0 y0
+    lassign [iterm_centre $iterm] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / $repeater_pitch)) - 1)}]
+    # From the pin back to the driver, each repeater ahead of the last
+    set load $pin
+    for {set k $count} {$k >= 1} {incr k -1} {
+        set f [expr {double($k) / ($count + 1)}]
+        set x [expr {$x0 + $f * ($x1 - $x0)}]
+        set y [expr {$y0 + $f * ($y1 - $y0)}]
+        set name_base "port_slew_scan_[llength $repeaters]"
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $repeater_cell -load_pins $load \
+            -location [list $x $y] -buffer_name $name_base -net_name ${name_base}_net]]
+        lappend repeaters $buffer
+        set load [sta_pin [$buffer findITerm A]]
+    }
+    set line [format "%s: %d repeaters on %.0f um from %s" $name $count $length \
+                  [[$driver getInst] getName]]
+    puts $line
+    puts $report $line
+}
+set scan_nets {}
+foreach inst $repeaters {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set scan_nets [$net getName] 1
+        }
+    }
+}
+
 set held {}
 foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $port_nets [$net getName]] && ![$net isDoNotTouch]} {
+    set free [expr {[dict exists $port_nets [$net getName]] && ![dict exists $scan_nets [$net getName]]}]
+    if {![$net isSpecial] && !$free && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         lappend held $net
     }
 }
 puts "[dict size $port_nets] nets into the partitions, [llength $held] nets held"
 
-grt::set_allow_congestion 1
-global_route -start_incremental
 est::set_parasitics_src placement
-repair_design -slew_margin 30 -cap_margin 20 -verbose
+
+# scan_mode and scan_en are constants in mode func, and the repair passes
+# over a constant net. Both reach every partition, and scan_mode came to
+# 794 ps at u_port_3 (run fcu_port_slew), so their case analysis is lifted
+# while the repair runs.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin $slew_margin -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 foreach net $held {
     $net setDoNotTouch 0
 }

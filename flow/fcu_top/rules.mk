@@ -307,28 +307,26 @@ $(TOP)/5_6_unbuffer.odb: $(TOP)/5_5_repair.odb $(TOP)/5_5_repair.spef flow/fcu_t
                           $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
 	$(call top_back_stage,unbuffer,5_6_unbuffer,FCU_THREADS=$(TOP_ROUTE_THREADS) UNBUFFER_INPUT=5_5_repair.odb UNBUFFER_OUTPUT=5_6_unbuffer.odb)
 
-# Not in the chain: slew at the partition inputs held to the kit's limit,
-# which the views leave out (port_slew.tcl), and the route's markers
-# repaired as in 5_5_repair. On run fcu_port_slew it left one partition
-# scan input 67.3 ps over its 600 ps bound and five of its own repeaters
-# over the slew limit, and did not reach scan_mode, a constant in mode
-# func (run record fcu_port_slew).
+# Slew at the partition inputs held to the kit's limit, which the views
+# leave out (port_slew.tcl): strong repeaters on the partitions' scan input
+# nets, the repair on the other nets into the partitions, and the route's
+# markers repaired as in 5_5_repair.
 $(TOP)/5_7_slew.odb: $(TOP)/5_6_unbuffer.odb $(TOP)/5_6_unbuffer.spef flow/fcu_top/port_slew.tcl \
                      flow/fcu_top/vt_swaps.tcl $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
 	$(call top_back_stage,port_slew,5_7_slew,FCU_THREADS=$(TOP_ROUTE_THREADS) FCU_CORNERS=slow PORT_SLEW_INPUT=5_6_unbuffer.odb PORT_SLEW_OUTPUT=5_7_slew.odb)
 
-# Hold at the typical corner in mode shift, which no earlier stage loads:
-# delay buffers ahead of the pins under its target, and their nets routed
-# again (corner_hold.tcl)
 $(TOP)/5_7_slew_repair.odb: $(TOP)/5_7_slew.odb flow/fcu_top/marker_repair.tcl $(TOP_TCL)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_BACK_ENV) REPAIR_STAGE=1 REPAIR_INPUT=$(TOP)/5_7_slew.odb REPAIR_OUTPUT=$(TOP)/5_7_slew_repair.odb \
 	    REPAIR_ITERATIONS=5 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/fcu_top/marker_repair.tcl \
 	    2>&1 | tee $(TOP)/logs/5_7_slew_repair.log
 
-$(TOP)/5_8_hold.odb: $(TOP)/5_6_unbuffer.odb $(TOP)/5_6_unbuffer.spef flow/fcu_top/corner_hold.tcl \
+# Hold at the typical corner in mode shift, which no earlier stage loads:
+# delay buffers ahead of the pins under its target, and their nets routed
+# again (corner_hold.tcl)
+$(TOP)/5_8_hold.odb: $(TOP)/5_7_slew_repair.odb $(TOP)/5_7_slew_repair.spef flow/fcu_top/corner_hold.tcl \
                      $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
-	$(call top_back_stage,corner_hold,5_8_hold,FCU_THREADS=$(TOP_ROUTE_THREADS) FCU_CORNERS=typical CORNER_HOLD_MODE=shift CORNER_HOLD_INPUT=5_6_unbuffer.odb CORNER_HOLD_OUTPUT=5_8_hold.odb)
+	$(call top_back_stage,corner_hold,5_8_hold,FCU_THREADS=$(TOP_ROUTE_THREADS) FCU_CORNERS=typical CORNER_HOLD_MODE=shift CORNER_HOLD_INPUT=5_7_slew_repair.odb CORNER_HOLD_OUTPUT=5_8_hold.odb)
 
 # Hold at FF from the core-clock inputs, counted from the hierarchy's mean
 # as in flat timing (corner_hold.tcl)
