@@ -321,12 +321,31 @@ $(TOP)/5_7_slew_repair.odb: $(TOP)/5_7_slew.odb flow/fcu_top/marker_repair.tcl $
 	    REPAIR_ITERATIONS=5 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/fcu_top/marker_repair.tcl \
 	    2>&1 | tee $(TOP)/logs/5_7_slew_repair.log
 
+# Cells sized up on the setup misses and slew misses that the repeaters
+# leave, at SS on the extracted wires (port_size.tcl), and the route's
+# markers repaired as in 5_5_repair
+$(TOP)/5_7_size.odb: $(TOP)/5_7_slew_repair.odb $(TOP)/5_7_slew_repair.spef flow/fcu_top/port_size.tcl \
+                     flow/fcu_top/vt_swaps.tcl flow/fcu_top/slew_report.tcl $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
+	$(call top_back_stage,port_size,5_7_size,FCU_THREADS=$(TOP_ROUTE_THREADS) FCU_CORNERS=slow PORT_SIZE_INPUT=5_7_slew_repair.odb PORT_SIZE_OUTPUT=5_7_size.odb)
+
+$(TOP)/5_7_size_repair.odb: $(TOP)/5_7_size.odb flow/fcu_top/marker_repair.tcl $(TOP_TCL)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_BACK_ENV) REPAIR_STAGE=1 REPAIR_INPUT=$(TOP)/5_7_size.odb REPAIR_OUTPUT=$(TOP)/5_7_size_repair.odb \
+	    REPAIR_ITERATIONS=5 openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/fcu_top/marker_repair.tcl \
+	    2>&1 | tee $(TOP)/logs/5_7_size_repair.log
+
+# Surplus hold buffers off the setup misses that the repeaters leave on the
+# tx_ready inputs, as in 5_6_unbuffer
+$(TOP)/5_7_unbuffer.odb: $(TOP)/5_7_size_repair.odb $(TOP)/5_7_size_repair.spef flow/fcu_top/unbuffer.tcl flow/fcu_top/vt_swaps.tcl \
+                          $(TOP_BACK_TCL) constraints/fcu_top_func.sdc
+	$(call top_back_stage,unbuffer,5_7_unbuffer,FCU_THREADS=$(TOP_ROUTE_THREADS) UNBUFFER_INPUT=5_7_size_repair.odb UNBUFFER_OUTPUT=5_7_unbuffer.odb)
+
 # Hold at the typical corner in mode shift, which no earlier stage loads:
 # delay buffers ahead of the pins under its target, and their nets routed
 # again (corner_hold.tcl)
-$(TOP)/5_8_hold.odb: $(TOP)/5_7_slew_repair.odb $(TOP)/5_7_slew_repair.spef flow/fcu_top/corner_hold.tcl \
+$(TOP)/5_8_hold.odb: $(TOP)/5_7_unbuffer.odb $(TOP)/5_7_unbuffer.spef flow/fcu_top/corner_hold.tcl \
                      $(TOP_BACK_TCL) constraints/fcu_top_shift.sdc
-	$(call top_back_stage,corner_hold,5_8_hold,FCU_THREADS=$(TOP_ROUTE_THREADS) FCU_CORNERS=typical CORNER_HOLD_MODE=shift CORNER_HOLD_INPUT=5_7_slew_repair.odb CORNER_HOLD_OUTPUT=5_8_hold.odb)
+	$(call top_back_stage,corner_hold,5_8_hold,FCU_THREADS=$(TOP_ROUTE_THREADS) FCU_CORNERS=typical CORNER_HOLD_MODE=shift CORNER_HOLD_INPUT=5_7_unbuffer.odb CORNER_HOLD_OUTPUT=5_8_hold.odb)
 
 # Hold at FF from the core-clock inputs, counted from the hierarchy's mean
 # as in flat timing (corner_hold.tcl)
