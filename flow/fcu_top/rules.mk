@@ -27,7 +27,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-place top-timing top-cts top-grt top-route top-final top-gds
-.PHONY: top-early top-image top-route-image top-check top-check-bad top-clean
+.PHONY: top-early top-image top-route-image top-eco-image top-check top-check-bad top-clean
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_5_pdn.odb
@@ -405,3 +405,12 @@ top-tree-bad:
 
 top-clean:
 	rm -rf $(TOP)/*.odb $(TOP)/*.v $(TOP)/logs $(TOP)/reports $(TOP_IDEAL) $(TOP)/tree_views
+
+# The cells that the stages after the route's unbuffering added (first
+# colour) or resized (second colour) on the final top
+top-eco-image: $(TOP)/5_6_unbuffer.odb $(TOP)/6_final.odb flow/fcu_top/eco_image.tcl
+	$(TOP_BACK_ENV) IMAGE_BEFORE=5_6_unbuffer.odb IMAGE_LIST_OUT=$(TOP)/reports/5_6_unbuffer_cells.txt \
+	    openroad -no_init -threads $(TOP_THREADS) -exit flow/fcu_top/eco_image.tcl
+	$(TOP_BACK_ENV) QT_QPA_PLATFORM=offscreen IMAGE_LIST=$(TOP)/reports/5_6_unbuffer_cells.txt \
+	    IMAGE_BEFORE=5_6_unbuffer.odb IMAGE_DB=6_final.odb IMAGE_FILE=runs/fcu_slew_repeat_eco.png \
+	    openroad -no_init -threads $(TOP_THREADS) -gui -exit flow/fcu_top/eco_image.tcl
