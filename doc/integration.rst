@@ -423,8 +423,8 @@ corner. They leave out the items below.
   reads them must hold the slew at each input to the kit's 320 ps itself
   and keep the edge short where a path's slack is thin: at 386 ps on
   `u_port_3/bc_valid_1` the view read setup 69.9 ps better than flat
-  timing (run `fcu_access_reset`). The top does not meet this yet
-  (`signoff/pending`, row `flat_slew`).
+  timing (run `fcu_access_reset`). The top holds it with stages
+  `5_7_slew` and `5_7_size` (specification, section 7.9).
 - Power. The views have no leakage or internal power groups.
 - The outline. The `area` attribute is the cell area, and the LEF gives the
   outline.
@@ -466,23 +466,23 @@ an estimate:
 ===================
 
 The sign-off figures of the latest build are listed below, from run
-`fcu_port_slew`: `make signoff` at commit 83e695c. Release 1.0 (tag
+`fcu_slew_repeat`: `make signoff` at commit 10263eb. Release 1.0 (tag
 `v1.0`) carries the figures of run `fcu_tree_mean`.
 
 ====================================  ========  ==========================================
-Figure                                Limit     Run fcu_port_slew
+Figure                                Limit     Run fcu_slew_repeat
 ====================================  ========  ==========================================
 fcu_port setup, func SS               0 ps      +1.2 ps
 fcu_port hold, both modes, FF         0 ps      +8.7 ps
-fcu_top setup, func SS                0 ps      +3.6 ps
-fcu_top hold, both modes, worst       0 ps      +5.7 ps at FF
-flat timing, func SS setup            0 ps      -7.0 ps: fails (open)
-flat timing, func SS hold             0 ps      +30.8 ps
-flat timing, func FF hold             0 ps      +6.5 ps
-flat timing, shift SS hold            0 ps      +3.4 ps
-flat timing, shift FF hold            0 ps      +5.7 ps
-flat pins over their slew limit, SS   0         218: fails (open)
-flat core_clk latency and skew        600 ps,   620.2 ps and 105.4 ps: fails (open)
+fcu_top setup, func SS                0 ps      +3.5 ps
+fcu_top hold, both modes, worst       0 ps      +6.8 ps at FF
+flat timing, func SS setup            0 ps      +3.5 ps
+flat timing, func SS hold             0 ps      +30.0 ps
+flat timing, func FF hold             0 ps      +3.5 ps
+flat timing, shift SS hold            0 ps      +6.0 ps
+flat timing, shift FF hold            0 ps      +6.8 ps
+flat pins over their slew limit, SS   0         0
+flat core_clk latency and skew        600 ps,   622.3 ps and 101.7 ps: fails (open)
                                       100 ps
 Gray buses                            600 ps,   64 pass
                                       200 ps

@@ -490,9 +490,25 @@ inputs over the kit's 320 ps, up to 896 ps on `bc_data[20]`. The views'
 input checks are scalars taken with a sharp edge, so a slow edge also
 makes a view optimistic: `u_port_3/bc_valid_1` took 386 ps there, and
 flat timing missed setup on its path by 7.0 ps where the top read
-+62.9 ps. Flat timing counts these pins. The stage `flow/fcu_top/port_slew.tcl`,
-which repairs the nets into the partitions to the limit, is not in the
-chain yet (run `fcu_port_slew`).
++62.9 ps. Flat timing counts these pins, and three stages between
+`5_6_unbuffer` and `5_8_hold` hold them to the limit:
+
+- `5_7_slew` (`port_slew.tcl`) reads a copy of the slow view with the
+  kit's 320 ps on every data input. Each partition scan input net over the
+  limit gets BUFx16f repeaters on the straight line from its driver, as
+  many as keep each stretch within 150 um, since those paths are bounded at
+  600 ps from the ports. Every other net into the partitions is repaired at
+  a 40% slew margin, `scan_mode` and `scan_en` with their case analysis
+  lifted, and all other nets are held.
+- `5_7_size` (`port_size.tcl`) sizes cells up at SS on the extracted
+  wires, within each cell's footprint family and flavour. It works on the
+  worst path of each endpoint under its setup target (30 ps into a
+  partition input, since a view reads such a path up to 20 ps better than
+  flat timing, and 5 ps elsewhere) and on the driver of each net with a
+  pin over 300 ps. Where the strongest driver is not enough, a repeater
+  goes halfway.
+- `5_7_unbuffer` takes surplus hold buffers off the setup misses that
+  remain, as `5_6_unbuffer` does.
 
 Each SRAM clock pin (25 fF) has a BUFx12 leaf of its own, on the net that
 drives the nearest register leaf. Hung on a register leaf, the pin made up

@@ -124,6 +124,14 @@ fcu_port_slew          fcu_top     routed, ECO,  +3.6      0         +5.7    0  
                                    stage,                                                     -7.0 ps setup,
                                    sign-off                                                   hold met, 218 slew
                                    (83e695c)                                                  misses
+fcu_slew_repeat        fcu_top     5_7_slew      -35.6     -40.3     +6.8    0         0      attempt 3, scan
+(attempt 3)                        repeaters,    core_clk            fast                     repeaters; 1 pin
+                                   sign-off                                                   over slew; stopped
+                                   (41f1aad)
+fcu_slew_repeat        fcu_top     routed, ECO,  +3.5      0         +6.8    0         0      5,042 um2 cells;
+                                   5_7_size,     core_clk            fast                     SIGNOFF PASS; flat
+                                   sign-off                                                   met, 0 slew misses;
+                                   (10263eb)                                                  clock report fails
 =====================  ==========  ============  ========  ========  ======  ========  =====  ===================
 
 The two placement runs use ideal clocks and wire estimates from the
@@ -237,3 +245,11 @@ the partition inputs to the kit's slew limit (530b656, 69d1dee), which
 stays out of the chain. Stage `5_9_flat_hold` counts hold from the
 core-clock inputs from the hierarchy's mean: flat hold at FF now passes,
 while flat setup at SS and the new flat slew count fail.
+
+Run `fcu_slew_repeat` is `make signoff` at commit 10263eb in a new clone
+over the folder of run `fcu_port_slew`. Stage `5_7_slew` returns to the
+chain with repeaters on the partitions' scan input nets and `scan_mode`
+repaired; its first layout (41f1aad) missed setup by 35.6 ps on the
+broadcast valid at the top, which stage `5_7_size` mends by sizing up two
+cells. Both levels SIGNOFF PASS, flat timing passes in both modes with no
+pin over its slew limit, and the clock report fails on core_clk.
