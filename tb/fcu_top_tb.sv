@@ -344,6 +344,7 @@ module fcu_top_tb;
   int                   nb_requests_in    [LINKS]           = '{default: '0};
   int unsigned          nb_last_send                        = 0;
   int                   nb_reach_percent  [LINKS]           = '{default: '0};
+  bit                   nb_fixed          [LINKS][BLOCKS]   = '{default: '{default: 1'b0}};
 
   real                  lane_half         [LINKS]           = '{default: 0.0};
   real                  lane_start        [LANES]           = '{default: 0.0};
@@ -521,7 +522,8 @@ module fcu_top_tb;
           continue;
         block = $urandom_range(BLOCKS - 1);
         state = random_state(nb_reach_percent[link]);
-        nb_change(link, block, state);
+        if (!nb_fixed[link][block])
+          nb_change(link, block, state);
       end
       core_wait(period);
     end
@@ -2072,6 +2074,86 @@ module fcu_top_tb;
   // ==========================================================================
   // Run: lane reset
   // ==========================================================================
+  // While the links are down, each neighbour gives a new state to one block
+  // it has already sent at every address {k, L}, so those blocks come last in
+  // the re-send. Once the links are up again every such word must read 0 or
+  // the new state, and at least one must read 0 for the reads to show the
+  // zero pass at all.
+  int                   zero_blocks       [LINKS][$];
+  bit                   zero_check_done                     = '0;
+
+  function automatic void change_while_down(bit [LINKS-1:0] links);
+    int        block;
+    bit [31:0] state;
+    for (int link = 0; link < LINKS; link++) begin
+      zero_blocks[link].delete();
+      if (!links[link])
+        continue;
+      for (int k = 0; k < 16; k++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          block = 16 * b + k;
+          if (!nb_pending[link][block] && scoreboard.neighbour_table[link][block] != 0) begin
+            state = ~scoreboard.neighbour_table[link][block];
+            if (state == 0)
+              state = 32'h1;
+            scoreboard.set_neighbour(link, block, state);
+            nb_fixed[link][block] = 1'b1;
+            zero_blocks[link].push_back(block);
+            break;
+          end
+        end
+      end
+      if (zero_blocks[link].size() < 12)
+        fail($sformatf("link %0d: only %0d zero pass addresses have a block that its neighbour has sent",
+                       link, zero_blocks[link].size()));
+    end
+  endfunction
+
+  task automatic check_zero_pass(bit [LINKS-1:0] links, int limit);
+    bit [31:0]   data;
+    bit          seen_down;
+    bit [63:0]   word;
+    logic [63:0] expected;
+    int          block;
+    int          zeros;
+    int unsigned start;
+    start = cycle;
+    seen_down = 1'b0;
+    forever begin
+      reg_read(REG_LINK_MASK, data);
+      if ((data[LINKS-1:0] & links) != links)
+        seen_down = 1'b1;
+      else if (seen_down)
+        break;
+      if (cycle - start > limit) begin
+        fail($sformatf("zero pass check: LINK_MASK reads %04h after %0d cycles, links %04h %s",
+                       data[LINKS-1:0], limit, links, seen_down ? "not up again" : "never seen down"));
+        zero_check_done = 1'b1;
+        return;
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (!links[link])
+        continue;
+      zeros = 0;
+      foreach (zero_blocks[link][index]) begin
+        block = zero_blocks[link][index];
+        mem_read(block / 16, 16 * (block % 16) + link, word, expected);
+        if (word[31:0] == 0)
+          zeros++;
+        else if (word[31:0] != scoreboard.neighbour_table[link][block])
+          fail($sformatf("after the link-up bank %0d word {%0d, %0d} reads %08h, %s %08h", block / 16, block % 16,
+                         link, word[31:0], "neither 0 nor the neighbour's new state",
+                         scoreboard.neighbour_table[link][block]));
+      end
+      if (zeros == 0)
+        fail($sformatf("link %0d: no word read 0 after the link-up, so the reads do not show the zero pass", link));
+      note($sformatf("zero pass of link %0d: %0d of %0d words read 0 and the others the new state",
+                     link, zeros, zero_blocks[link].size()));
+    end
+    zero_check_done = 1'b1;
+  endtask
+
   task automatic run_lane_reset();
     bit [LANES-1:0] reset_lanes;
     bit [LINKS-1:0] reset_links;
@@ -2114,6 +2196,10 @@ module fcu_top_tb;
     foreach (lane_rst_n[lane])
       if (reset_lanes[lane])
         lane_rst_n[lane] = 1'b0;
+    change_while_down(16'h0408);
+    fork
+      check_zero_pass(16'h0408, 2000);
+    join_none
     #(20 * LANE_SLOW_PS);
     foreach (lane_rst_n[lane])
       lane_rst_n[lane] = 1'b1;
@@ -2127,6 +2213,8 @@ module fcu_top_tb;
     reset_links[5] = 1'b1;
     core_wait(1000);
     traffic_changes = 1'b0;
+    while (!zero_check_done)
+      core_wait(1);
 
     wait_converged(9000, "lane reset");
     check_status("after lane reset");
@@ -2138,6 +2226,8 @@ module fcu_top_tb;
     end
     check_bank_words(3, 0, 9, "after lane reset");
     check_bank_words(10, 4, 9, "after lane reset");
+    foreach (zero_blocks[link, index])
+      check_bank_words(link, zero_blocks[link][index], BLOCKS, "new state after the zero pass");
   endtask
 
   // ==========================================================================
